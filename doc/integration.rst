@@ -39,7 +39,9 @@ clean but not signed off, and the README lists what is still open.
      -
    * - Liberty timing model
      - fabric, tile
-     - one for each corner (SS at 0.63 V and 100 C, FF)
+     - one for each corner (SS at 0.63 V and 100 C, TT, FF), each written in a session of its own.
+       The tile's data inputs are characterized for setup at a 60 ps edge and carry that edge as
+       their ``max_transition``; hold is characterized at an ideal edge
    * - SPEF
      - fabric, tile
      - one for each corner

@@ -152,7 +152,7 @@ read_sdc $flow_sdc
 estimate_parasitics -placement
 
 # Repair, setup at SS and hold at both corners
-repair_design -max_wire_length 80
+repair_design -max_wire_length 80 -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100
 # The hold margin covers the input budgets' reference register, which this
 # session picks at SS. Read with the fast corner alone, as sign-off does,

@@ -49,7 +49,7 @@ source $env(FABRIC_FLOW)/scan_stitch.tcl
 # Wires get a repeater every 80 um. Without a length limit the distributor's
 # broadcast reached the far tiles over one 400 um net, 800 ps at SS.
 estimate_parasitics -placement
-repair_design -max_wire_length 80
+repair_design -max_wire_length 80 -slew_margin 20 -cap_margin 10
 
 # Legalize, the clock buffers included
 set clock_buffers [get_cells {clk_trunk_* clk_junction_* clk_arm_* clk_column_* clk_leaf_* clk_top}]
