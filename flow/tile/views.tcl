@@ -45,6 +45,14 @@ set stream [open $::env(TILE_OUTPUT) w]
 puts -nonewline $stream [join $out \n]
 close $stream
 puts "view: [llength $data_inputs] data inputs characterized at and limited to $view_input_slew ps"
+# The abstract, whose obstructions along the edges are then redrawn from the tile's GDS beside the database
+# (abstract_border.py)
 if {[info exists ::env(TILE_ABSTRACT)]} {
   write_abstract_lef -bloat_occupied_layers $::env(TILE_ABSTRACT)
+  set gds [file rootname $::env(TILE_INPUT)].gds
+  if {[catch { exec $::env(PYTHON_EXE) $root/flow/tile/abstract_border.py $::env(TILE_ABSTRACT) $gds 0.1 } message]} {
+    file delete $::env(TILE_ABSTRACT) $::env(TILE_OUTPUT)
+    error "abstract_border: $message"
+  }
+  puts $message
 }
