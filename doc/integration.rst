@@ -36,12 +36,14 @@ clean but not signed off, and the README lists what is still open.
      - final, with scan chains stitched
    * - LEF abstract
      - fabric, tile
-     -
+     - the tile's obstructions on M3 to M6 stop 0.1 um inside its edges, and its own shapes in
+       that band are drawn as they are in its GDS
    * - Liberty timing model
      - fabric, tile
-     - one for each corner (SS at 0.63 V and 100 C, TT, FF), each written in a session of its own.
-       The tile's data inputs are characterized for setup at a 60 ps edge and carry that edge as
-       their ``max_transition``; hold is characterized at an ideal edge
+     - one for each corner (SS at 0.63 V and 100 C, TT, FF), each written in a session of its own,
+       with ideal edges at the tile's inputs. An input's setup is one value, so a slower edge into
+       the tile costs setup that only flat timing shows (about 30 ps at a 118 ps edge into a ring
+       input at SS); the tile's input pins carry their wire to the input buffer, 7.6 fF on average
    * - SPEF
      - fabric, tile
      - one for each corner
