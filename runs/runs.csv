@@ -38,3 +38,9 @@ fabric-groute-1,wsf_fabric,groute,3.0,0,19.9,0,,74839,e596f6b
 fabric-route-5,wsf_fabric,route,-49.8,-759.7,-2.1,0,2,74839,e596f6b
 fabric-eco-3,wsf_fabric,eco,11.9,0,11.2,,2,74839,8da9bca
 fabric-final-2,wsf_fabric,final,13.4,0,9.9,0,3,74839,8da9bca (clean checkout)
+fabric-place-4,wsf_fabric,place,-6.1,-18.6,19.3,,,74839,f1c69e7 (clean clone; views of a4014a6)
+fabric-cts-4,wsf_fabric,cts,10.4,0,20.0,,,74839,f1c69e7 (clean clone; views of a4014a6)
+fabric-route-6,wsf_fabric,route,,,,0,23 (60 ps views; 40 iterations),74839,f1c69e7
+fabric-groute-2,wsf_fabric,groute,0.8,0,19.7,0,,74839,f1c69e7 (clean clone; views of a4014a6)
+fabric-route-7,wsf_fabric,route,,,,0,1,74839,f1c69e7 (clean clone; views of a4014a6)
+fabric-final-3,wsf_fabric,final,17.4,0,11.0,0,1,74839,f1c69e7 (clean clone; views of a4014a6)
