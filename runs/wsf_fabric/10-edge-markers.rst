@@ -144,3 +144,10 @@ recorded into ``runs/signoff.csv``:
 
 .. image:: 10-routed.png
    :width: 600
+
+The project's own checks on the same run pass but for flat timing in ``func`` at SS (-5.9 ps on
+177 endpoints into the tiles' input ports). The VDD map of ``make check-ir-levels`` (the top's
+drop at 1.25 times the virus power, on a scale from 0 to the map's worst; a tile holds no node of the top's grid and is drawn dark, with one square for the tile as a node of that grid):
+
+.. image:: 10-ir-vdd.png
+   :width: 500
