@@ -119,7 +119,19 @@ written at ideal edges:
 The tile's input pins carry 7.6 fF on average (``core_push_data``) and up to 26 fF (``ring_in``),
 the wire from each pin to the tile's input buffer. Driving them to 48 ps, ``repair_design``
 found 2,917 slew violations after placement, against 330, and inserted 4,451 buffers against
-1,933, and the route above kept 23 markers. The views are written at ideal edges again, and
+1,933, and the route above kept 23 markers (run at f1c69e7 in our checkout). They lie at six
+tiles' edges, 14 on M4 and 9 on M6, the first of them:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+       srcs: inst:u_tile1 net:net5724
+       bbox = (107.7740, 83.5680) - (107.8120, 83.5920) on Layer M4
+
+.. image:: 10-routed-60ps.png
+   :width: 600
+
+The views are written at ideal edges again, and
 flat timing stays the judge of the edge into the tiles. A lasting fix lies in the tile: input
 buffers at its pins, so that each pin carries a gate and not a long wire.
 
