@@ -28,7 +28,8 @@ GDS holds 15 M4 shapes and 3 M6 shapes within 0.1 um of the edge, all narrow.
 First fix tried (commit 707e355): obstructions of 0.1 um along each edge on the layers parallel
 to it (M3, M5 and M7 west and east, M4 and M6 north and south), for routing only. That run also
 carried the tile views at 60 ps input edges (last section). Its route converged far more
-slowly than the clean-checkout run's and was stopped after its 9th iteration. The next run
+slowly than the clean-checkout run's and was stopped after its 9th iteration. It wrote no routed
+database, so it has no picture. The next run
 (commit f1c69e7) dropped the strips and drew the abstract from the tile's own shapes (below),
 with the same views; it converged as slowly and ended its 40 iterations with 23 markers:
 
@@ -82,7 +83,7 @@ open, and its M4 via landing came within 35 nm of the inner obstruction:
 Routing that net again, with M3 blocked in the band along the tiles' west and east edges, was
 tried on the routed database: the router went over the whole die, about 7 minutes an
 iteration at six threads, with 60 and then 48 violations where wires already in the band met
-the blockage. It was stopped after its second iteration and is not part of the flow. The
+the blockage. It was stopped after its second iteration, wrote no database and is not part of the flow. The
 marker stays open.
 
 Slew on the monitor outputs
