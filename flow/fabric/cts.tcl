@@ -152,8 +152,12 @@ read_sdc $flow_sdc
 estimate_parasitics -placement
 
 # Repair, setup at SS and hold at both corners
+# The tile's views are written at ideal input edges, so where the top drives a tile pin with a slow
+# edge they read the setup into the tile too good: flat timing missed by 5.9 ps where the views
+# read +17.4 ps, on core_pop_ready ports whose BUFx2 port buffers drove 10.6 fF tile pins with an
+# 89 ps edge (runs/wsf_fabric record 11). Setup is repaired to a margin of 30 ps.
 repair_design -max_wire_length 80 -slew_margin 20 -cap_margin 10
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin 30
 # The hold margin covers the input budgets' reference register, which this
 # session picks at SS. Read with the fast corner alone, as sign-off does,
 # hold into the tiles came out 13 ps worse.

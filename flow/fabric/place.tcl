@@ -10,9 +10,30 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # buffer_ports skips inputs that reach only tile pins while the tile has no
 # timing view, and insert_buffer crashes in this build, so those inputs get a
 # buffer by odb.
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+# Inputs get a BUFx4. The tile's views are written at ideal input edges, and a
+# BUFx2 drove the 10.6 fF tile pins of the core_pop_ready ports with an 89 ps
+# edge: the tile's input buffer then took 60 ps where the views count about 30,
+# and flat timing missed by 5.9 ps where the views read +17.4 ps (runs/wsf_fabric
+# record 11).
+# A buffer named name on net, which drives the given loads (instance and port
+# terminals) over a new net
+proc buffer_loads {master name net_name net loads} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set buffered_net [odb::dbNet_create $block $net_name]
+    foreach load $loads {
+        $load disconnect
+        $load connect $buffered_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered_net
+    return $buffer
+}
+
+buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R
+buffer_ports -outputs -buffer_cell BUFx2_ASAP7_75t_R
 set block [ord::get_db_block]
-set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set added 0
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
@@ -22,15 +43,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
         if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
     }
     if {!$buffered} {
-        set loads [$net getITerms]
-        set inst [odb::dbInst_create $block $port_buffer port_buffer_$added]
-        set buffered_net [odb::dbNet_create $block port_buffer_net_$added]
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $buffered_net
-        }
-        [$inst findITerm A] connect $net
-        [$inst findITerm Y] connect $buffered_net
+        buffer_loads $port_buffer port_buffer_$added port_buffer_net_$added $net [$net getITerms]
         incr added
     }
 }
@@ -44,6 +57,45 @@ global_placement -density 0.55 -pad_left 1 -pad_right 1
 
 # Scan chains of the top's own flops
 source $env(FABRIC_FLOW)/scan_stitch.tcl
+
+# Buffers at the tiles' weak outputs
+# The monitor inside each tile drives its outputs over the tile's own wire, which its view gives
+# as 31 fF of pin capacitance, at about 7 ps per fF at SS. repair_design left the first repeater
+# of such a net 53 um away, and after routing that pin read 337.6 ps at sign-off against the
+# 320 ps limit. Each tile output whose edge at SS, estimated on the placement, is over half the
+# limit gets a BUFx4 just outside the tile at its pin, and the fabric's wire hangs on the buffer.
+estimate_parasitics -placement
+set weak_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set weak_limit 160.0
+set weak_added 0
+foreach tile [$block getInsts] {
+    if {![[$tile getMaster] isBlock]} continue
+    set box [$tile getBBox]
+    foreach pin [get_pins -of_objects [get_cells [$tile getName]] -filter "direction == output"] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew] || $slew <= $weak_limit} continue
+        set loads [concat [lsearch -all -inline -not -exact [$net getITerms] $iterm] [$net getBTerms]]
+        set buffer [buffer_loads $weak_master tile_out_buffer_$weak_added tile_out_net_$weak_added $net $loads]
+        # Just outside the tile edge nearest the pin; detailed placement legalizes it
+        lassign [$iterm getAvgXY] found x y
+        set gap [expr {2 * [$weak_master getHeight]}]
+        set edges [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+        switch [lindex [lsort -integer -indices $edges] 0] {
+            0 { set x [expr {[$box xMin] - $gap - [$weak_master getWidth]}] }
+            1 { set x [expr {[$box xMax] + $gap}] }
+            2 { set y [expr {[$box yMin] - $gap - [$weak_master getHeight]}] }
+            3 { set y [expr {[$box yMax] + $gap}] }
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts [format "tile output %s: %.1f ps" [get_full_name $pin] $slew]
+        incr weak_added
+    }
+}
+puts "$weak_added tile outputs buffered at their pins"
 
 # Slew, capacitance and fanout on the long top-level nets
 # Wires get a repeater every 80 um. Without a length limit the distributor's

@@ -26,7 +26,7 @@ estimate_parasitics -global_routing
 report_corners "global route"
 global_route -start_incremental
 repair_design -max_wire_length 80 -slew_margin 20 -cap_margin 10
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin 30
 repair_timing -hold -hold_margin 20
 detailed_placement
 global_route -end_incremental -congestion_iterations 50
