@@ -13,6 +13,28 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # carry the grid alone
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# M3 strips inside the tiles' west and east edges, for this stage only
+# The tile's abstract blocks M3 to M6 from 0.1 um inside its edges and draws the tile's own shapes
+# in the band outside that. On the west and east edges the router ran vertical M3 wires inside the
+# band, 45 nm from the edge, and left a via landing 35 nm from M4's inner obstruction, under the
+# 72 nm of wide metal, as a marker after 40 iterations (runs/wsf_fabric record 10). Blocking M3 in
+# that band keeps such wires outside the tiles. M3 has no wide-metal rule, so the strips ask no
+# more space of wires outside them, and the pins on those edges lie on M4, which crosses the band.
+# With the strips every tile pin kept an access point (record 11). They are removed before the
+# routed database is written; the global-route database keeps them.
+set strip_width 0.1
+set strips {}
+set block [ord::get_db_block]
+set strip [expr {round($strip_width * [$block getDbUnitsPerMicron])}]
+set strip_layer [[ord::get_db_tech] findLayer M3]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend strips [odb::dbObstruction_create $block $strip_layer [$box xMin] [$box yMin] [expr {[$box xMin] + $strip}] [$box yMax]]
+    lappend strips [odb::dbObstruction_create $block $strip_layer [expr {[$box xMax] - $strip}] [$box yMin] [$box xMax] [$box yMax]]
+}
+puts "route: [llength $strips] M3 strips of $strip_width um inside the tiles' west and east edges"
+
 # Global route
 # It stops with an error on any overflow, so detailed routing never starts
 # from a congested guide.
@@ -38,5 +60,6 @@ write_db $build/global_routed.odb
 # The router's later iterations rip up the whole die, 20 minutes each here. A run that has not
 # converged by the 40th iteration stops there with its markers reported.
 detailed_route -output_drc $build/route_drc.rpt -verbose 1 -droute_end_iter 40
+foreach obstruction $strips { odb::dbObstruction_destroy $obstruction }
 check_net_names
 write_db $build/routed.odb

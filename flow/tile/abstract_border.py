@@ -1,6 +1,6 @@
 """Tile abstract with its real layout along the edges.
 
-usage: abstract_border.py ABSTRACT.lef TILE.gds INSET_UM TECH.lef
+usage: abstract_border.py ABSTRACT.lef TILE.gds INSET_UM
 
 write_abstract_lef -bloat_occupied_layers covers each occupied layer with one obstruction over
 the whole tile. On M4 to M6 that obstruction counts as wide metal, which needs 72 nm of space,
@@ -9,14 +9,7 @@ them short of that as markers. The real tile has only its pins' stubs there.
 
 On M3 to M6 this script replaces the whole-tile obstruction with one that stops INSET_UM inside
 the edges, and adds the tile's own shapes (drawing and pin purposes, read from its GDS) in the
-band between, exactly as drawn (taken 0.2 um deeper, so that wide shapes keep their width). The abstract then blocks all that the tile has, and no more.
-
-The inner obstruction is drawn with a DESIGNRULEWIDTH of the layer's minimum width (from the
-technology LEF): the router keeps the minimum spacing to it, not the 72 nm of wide metal. It is
-no metal of its own. The metal that it covers within 0.2 um of its edge is drawn in the band
-with its real width, and the router treats that metal by its real width; metal deeper in stays
-more than 72 nm from any wire outside the obstruction. Without this, a via landing 35 nm from
-the inner obstruction, in the band of u_tile0, stayed a marker after 40 iterations. The
+band between, exactly as drawn (taken 0.2 um deeper, so that wide shapes keep their width). The abstract then blocks all that the tile has, and no more. The
 file is rewritten in place; the script stops if the obstruction is not the whole-tile rectangle
 that it expects, or if the GDS and the LEF disagree on the tile's size.
 """
@@ -35,18 +28,8 @@ def fail(message):
 
 
 def main():
-    if len(sys.argv) != 5:
-        fail("usage: abstract_border.py ABSTRACT.lef TILE.gds INSET_UM TECH.lef")
-    lef_path, gds_path, inset_um, tech_path = sys.argv[1], sys.argv[2], float(sys.argv[3]), sys.argv[4]
+    lef_path, gds_path, inset_um = sys.argv[1], sys.argv[2], float(sys.argv[3])
     text = open(lef_path).read()
-    tech = open(tech_path).read()
-    widths = {}
-    for name in LAYERS:
-        layer = re.search(rf"^LAYER {name}\n(.*?)^END {name}\n", tech, re.M | re.S)
-        width = layer and re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", layer.group(1), re.M)
-        if not width:
-            fail(f"no WIDTH of {name} in {tech_path}")
-        widths[name] = width.group(1)
 
     size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
     if not size:
@@ -87,7 +70,7 @@ def main():
             if index is not None:
                 shapes += db.Region(top.begin_shapes_rec(index))
         border = (shapes.merged() & band).merged()
-        rects = []
+        rects = [inner]
         for polygon in border.each():
             for piece in polygon.decompose_trapezoids():
                 box = piece.bbox()
@@ -95,14 +78,11 @@ def main():
                     fail(f"{name} has a shape that is not Manhattan near {box}")
                 rects.append(box)
         indent = found.group(2)
-        lines = [f"{found.group(1)}LAYER {name} DESIGNRULEWIDTH {widths[name]} ;",
-                 f"{indent}RECT  {um(inner.left)} {um(inner.bottom)} {um(inner.right)} {um(inner.top)} ;"]
-        if rects:
-            lines.append(f"{found.group(1)}LAYER {name} ;")
-            lines += [f"{indent}RECT  {um(b.left)} {um(b.bottom)} {um(b.right)} {um(b.top)} ;" for b in rects]
+        lines = [f"{found.group(1)}LAYER {name} ;"]
+        lines += [f"{indent}RECT  {um(b.left)} {um(b.bottom)} {um(b.right)} {um(b.top)} ;" for b in rects]
         body = body[:found.start()] + "\n".join(lines) + "\n" + body[found.end():]
         print(f"abstract_border: {name} obstruction {inset_um} um inside the edges, "
-              f"designrulewidth {widths[name]} um, {len(rects)} rectangles of the tile's own shapes in the band")
+              f"{len(rects) - 1} rectangles of the tile's own shapes in the band")
 
     text = text[:obs.start(1)] + body + text[obs.end(1):]
     open(lef_path, "w").write(text)

@@ -22,8 +22,7 @@ write_timing_model -library_name wsf_tile_$::env(TILE_VIEW) -cell_name wsf_tile 
 if {[info exists ::env(TILE_ABSTRACT)]} {
   write_abstract_lef -bloat_occupied_layers $::env(TILE_ABSTRACT)
   set gds [file rootname $::env(TILE_INPUT)].gds
-  if {[catch { exec $::env(PYTHON_EXE) $root/flow/tile/abstract_border.py $::env(TILE_ABSTRACT) $gds 0.1 \
-      $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef } message]} {
+  if {[catch { exec $::env(PYTHON_EXE) $root/flow/tile/abstract_border.py $::env(TILE_ABSTRACT) $gds 0.1 } message]} {
     file delete $::env(TILE_ABSTRACT) $::env(TILE_OUTPUT)
     error "abstract_border: $message"
   }
