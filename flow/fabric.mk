@@ -18,14 +18,16 @@ FABRIC_TILE_VIEWS := build/wsf_tile/views
 FABRIC_TILE_ODB ?= $(firstword $(wildcard build/wsf_tile/final/6_final.odb build/wsf_tile/place/5_place.odb build/wsf_tile/pdn/4_pdn.odb))
 FABRIC_TILE_LEF := $(wildcard $(FABRIC_TILE_VIEWS)/wsf_tile.lef)
 FABRIC_TILE_SOURCE := $(or $(FABRIC_TILE_LEF),$(FABRIC_TILE_ODB),$(FABRIC_FLOW)/tile_outline.tcl)
-FABRIC_TILE_LIBS := $(sort $(wildcard $(FABRIC_TILE_VIEWS)/wsf_tile_*.lib))
+# The keys name the tile's Liberty files by a pattern that the shell expands when the key is
+# taken, not when make starts, so a make that writes the views first hashes the views it wrote.
+FABRIC_TILE_LIBS := $(FABRIC_TILE_VIEWS)/wsf_tile_*.lib
 FABRIC_TILE_GDS := build/wsf_tile/final/6_final.gds
 
 # The tile flow's views as the later stages read them. The hold round and the
 # final stage take them even when the layout was routed before they existed:
 # the final stage puts the tile's own LEF in place of the routed abstract when
 # its size and pins match.
-FABRIC_VIEW_LIBS := $(sort $(wildcard $(FABRIC_TILE_VIEWS)/wsf_tile_*.lib))
+FABRIC_VIEW_LIBS := $(FABRIC_TILE_VIEWS)/wsf_tile_*.lib
 FABRIC_VIEW_LEF := $(wildcard $(FABRIC_TILE_VIEWS)/wsf_tile.lef)
 
 FABRIC_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
