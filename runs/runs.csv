@@ -44,3 +44,9 @@ fabric-route-6,wsf_fabric,route,,,,0,23 (60 ps views; 40 iterations),74839,f1c69
 fabric-groute-2,wsf_fabric,groute,0.8,0,19.7,0,,74839,f1c69e7 (clean clone; views of a4014a6)
 fabric-route-7,wsf_fabric,route,,,,0,1,74839,f1c69e7 (clean clone; views of a4014a6)
 fabric-final-3,wsf_fabric,final,17.4,0,11.0,0,1,74839,f1c69e7 (clean clone; views of a4014a6)
+fabric-route-8,wsf_fabric,route,,,,0,stopped in pin access (DRT-0073 on 8 pins),74839,1c20aae
+fabric-place-5,wsf_fabric,place,4.9,0,29.1,,,74839,b3bb3d9
+fabric-cts-5,wsf_fabric,cts,39.0,0,20.0,,,74839,b3bb3d9
+fabric-groute-3,wsf_fabric,groute,31.7,0,19.7,0,,74839,b3bb3d9
+fabric-route-9,wsf_fabric,route,,,,0,0 (13 iterations),74839,b3bb3d9
+fabric-final-4,wsf_fabric,final,8.2,0,7.1,0,0,74839,b3bb3d9

@@ -1,0 +1,109 @@
+Port buffers, buffers at the tiles' outputs, M3 strips and views whose setup follows the edge
+=============================================================================================
+
+Record 10 left the fabric with one router marker, one slew pin and flat timing in ``func`` at
+SS 5.9 ps short. This record holds the diagnosis of each, the fixes, a fix that was tried and
+withdrawn, and the sign-off of the run (commit b3bb3d9; the same flow as commit a9d7d8d, which
+adds only the pending list).
+
+Flat timing: the core_pop_ready ports
+-------------------------------------
+
+Of the 177 endpoints that flat timing failed in record 10, 176 started at a ``core_pop_ready``
+port and one at ``u_stop7``'s ring register (an sta session on that run's netlists and
+parasitics, listing each violating endpoint's startpoint). Each ``core_pop_ready`` port reached
+its tile through the fabric's ``BUFx2`` port buffer, which drove the tile's pin of 10.6 fF (the
+tile's own wire to its input buffer) with an 89 ps edge; the tile's input buffer then took
+59.7 ps, about 30 more than at the ideal edge at which the views are written. Input ports now
+get a ``BUFx4`` (outputs keep ``BUFx2``): at the tree the edge at that pin fell from 85 to 50 ps.
+
+Slew: the tiles' monitor outputs
+--------------------------------
+
+The slew pin of record 10 sits on the net from ``u_tile1``'s ``monitor_code[4]``. The tile's view
+gives that output pin 30.9 fF of its own (the tile's wire from the monitor to its edge) and an
+output edge of about 7 ps per fF at SS; with the fabric's 11.8 fF of wire the pin read 334.8 ps
+at the tile and 337.6 ps at the repeater. After global placement the flow now puts a ``BUFx4``
+just outside the tile at each tile output whose edge, estimated on the placement, is over half
+the 320 ps limit: 123 pins (64 ``monitor_code``, 8 ``monitor_alarm``, 16 ``ring_out``, 23
+``scan_out``, 6 ``dist_credit``, 5 ``tile_idle``), up to 701 ps before. Setup slack at
+placement was -6.1 ps with and without these buffers, and +4.9 ps once the port buffers were
+``BUFx4``.
+
+The router marker
+-----------------
+
+First fix tried (commit 1c20aae, withdrawn in 93137ac): the abstract's inner obstruction drawn
+with ``DESIGNRULEWIDTH`` at the layer's minimum width, so that the router would keep only the
+minimum spacing to it. The detailed router then stopped in pin access:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_tile3/core_pop_valid[1] (wsf_tile).
+   ... the same on all eight tiles
+   Error: route.tcl, 40 DRT-0073
+
+``pin_access`` on the global-routed fabric failed the same way with the design-rule width on M4
+alone (``ring_in[0]``) or M5 alone, and with the inner obstruction 0.25 or 0.3 um inside the
+edges, clear of every pin; with the width cleared every pin had an access point. That route
+wrote no database.
+
+Second fix (commit 93137ac): the route stage blocks M3 in a 0.1 um strip inside each tile's
+west and east edge, where record 10's wire ran, for that stage only. M3 has no wide-metal rule,
+so wires outside ask no more space of the strips, and the pins on those edges lie on M4.
+``pin_access`` passed with the strips (and with strips on M5 and M7 there and on M4 and M6 along
+the north and south edges, which are not used: those layers do have the wide-metal rule).
+
+Route
+-----
+
+Global route had no overflow (280,049 um). Setup at SS after the repair round 31.7 ps, hold at
+FF 19.7 ps (the repair now works to a setup margin of 30 ps, after the tree and at global route).
+The detailed route's violations by iteration, against the route of record 10:
+
+.. code-block:: text
+
+   iteration     0th    1st    2nd   3rd   4th   5th   6th   7th   8th  ...  11th  12th  13th
+   record 10   13788   2800   2057   106    39    35    35     9     9  ...     2     2     1 (1 at 40th)
+   this run    13957   2938   2069   175   115   101    93    93    10  ...     4     4     0
+
+The route took 39 minutes at six threads and the whole fabric flow 45.5 minutes.
+
+.. image:: 11-routed.png
+   :width: 600
+
+Sign-off
+--------
+
+On the routed database the hold round read setup at SS -4.3 ps before its Vt swaps and +8.2 ps
+after (four cells to LVT), hold at FF +7.1 ps. The fabric's sign-off, with the pending list of
+record 10:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   FAIL  electrical   13 of 14 items passed    fail pending/*: nothing fails under the pending row wsf_fabric:electrical: remove the row
+   FAIL  routing      6 of 7 items passed      fail pending/*: nothing fails under the pending row wsf_fabric:routing: remove the row
+   PASS  ir, clocks, lvs, drc, power, gatesim, equiv, crossings, bench, coverage, mutants, ...
+   OPEN  goals        3 of 4 items passed      fail bench_steal_rate: 0.875 (at least 1)
+   figures: setup 8.2 ps (SS), hold 7.1 ps (FF), port skew 27.2 ps, clock slew 28.3 ps,
+            IR 1.02%, power 84.2 mW, router violations 0, placed cells 19,328
+   SIGNOFF FAIL wsf_fabric (not signed off): 27 passed; failed: routing, electrical; open: goals
+
+The two pending rows were removed (commit a9d7d8d). The project's own checks on this run: scan
+(4 tile chains, 34 fabric chains), SLVT (0.04% over all levels), channels, utilization, clock
+spread (3.0 ps SS, 7.6 ps FF), the four-state runs and IR per placement (0.87% to 1.05% at 1.25
+times the virus power) pass; flat timing passes ``func`` at FF and ``shift`` at SS and FF, and
+fails ``func`` at SS:
+
+.. code-block:: text
+
+   func SS setup: worst -17.7 ps, 18 violating endpoints
+        -17.7 ps  u_stop7/ring_valid$_SDFF_PP0_/QN -> u_tile7/u_ring_port/out_payload[26]$_SDFFCE_PN0P_/D
+        -14.6 ps  u_stop7/ring_valid$_SDFF_PP0_/QN -> u_tile7/u_ring_port/out_payload[19]$_SDFFCE_PN0P_/D
+         27.1 ps  u_stop5/ring_holder[2]$_SDFF_PP1_/QN -> u_tile5/u_ring_port/out_payload[26]$_SDFFCE_PN0P_/D
+
+The ``core_pop_ready`` paths are gone from the list. The 18 endpoints left all start at
+``u_stop7``'s ``ring_valid``: a ``BUFx2`` drives 18.2 fF of wire to ``u_stop0`` with a 151 ps
+edge, and at the end an ``INVx1`` drives ``u_tile7``'s ring input with a 111 ps edge, where the
+tile's input buffer takes 55.4 ps against about 25 at the ideal edge.
