@@ -90,7 +90,7 @@ TILE_VIEWS := $(TILE_BUILD)/views
 TILE_VIEW_CORNER_ss := slow
 TILE_VIEW_CORNER_tt := typical
 TILE_VIEW_CORNER_ff := fast
-$(TILE_VIEWS)/wsf_tile_%.lib: $(TILE_BUILD)/final/6_final.odb $(TILE_DIR)/views.tcl $(TILE_DIR)/abstract_border.py $(TILE_REPAIR)
+$(TILE_VIEWS)/wsf_tile_%.lib: $(TILE_BUILD)/final/6_final.odb $(TILE_DIR)/views.tcl $(TILE_DIR)/abstract_border.py $(TILE_DIR)/view_edges.py $(TILE_REPAIR)
 	@mkdir -p $(@D)
 	TILE_ROOT=$(CURDIR) TILE_INPUT=$(abspath $<) TILE_SPEF=$(abspath $(TILE_BUILD)/final/6_final.spef) \
 	  TILE_CORNERS=$(TILE_VIEW_CORNER_$*) TILE_VIEW=$* TILE_OUTPUT=$(abspath $@) FLOW_HOME=$(FLOW_HOME) \

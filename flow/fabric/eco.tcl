@@ -171,7 +171,10 @@ report_balance "balanced"
 # Setup at SS by Vt swaps
 # Extracted, the top's own tree spreads its flops by about 100 ps, and the
 # distributor's flow-table update lost 53 ps against global route.
-repair_timing -setup -repair_tns 100 -setup_margin 10 -sequence vt_swap
+# The margin is 30 ps: on the views, whose setup follows the input edge, the
+# ring path from u_stop7 into u_tile7 read +8.9 ps where flat timing across
+# both levels read -17.7 ps (runs/wsf_fabric record 11).
+repair_timing -setup -repair_tns 100 -setup_margin 30 -sequence vt_swap
 report_corners "swapped"
 
 # Slew and capacitance at SS by Vt swaps

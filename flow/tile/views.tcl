@@ -17,6 +17,28 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_timing_model -library_name wsf_tile_$::env(TILE_VIEW) -cell_name wsf_tile $::env(TILE_OUTPUT)
 
+# Setup at slower input edges
+# The model gives each input's setup as one value, at the ideal edge. It is written again with every
+# data input at each of these edges, and view_edges.py makes each setup arc a table over the input
+# edge, so that the top sees what a slow edge into the tile costs (hold keeps the ideal edge's value,
+# the largest). The edges reach past the specification's 320 ps slew limit.
+set view_edges {50 100 200 400}
+set data_inputs [get_ports -filter "direction == input && name != clk"]
+set edge_models {}
+foreach edge $view_edges {
+  set_input_transition $edge $data_inputs
+  set model $::env(TILE_OUTPUT).edge$edge
+  write_timing_model -library_name wsf_tile_$::env(TILE_VIEW) -cell_name wsf_tile $model
+  lappend edge_models $edge=$model
+}
+set_input_transition 0 $data_inputs
+if {[catch { exec $::env(PYTHON_EXE) $root/flow/tile/view_edges.py $::env(TILE_OUTPUT) {*}$edge_models } message]} {
+  file delete $::env(TILE_OUTPUT)
+  error "view_edges: $message"
+}
+puts $message
+foreach model $edge_models { file delete [lindex [split $model =] 1] }
+
 # The abstract, whose obstructions along the edges are then redrawn from the tile's GDS beside the database
 # (abstract_border.py)
 if {[info exists ::env(TILE_ABSTRACT)]} {
