@@ -40,10 +40,12 @@ clean but not signed off, and the README lists what is still open.
        that band are drawn as they are in its GDS
    * - Liberty timing model
      - fabric, tile
-     - one for each corner (SS at 0.63 V and 100 C, TT, FF), each written in a session of its own,
-       with ideal edges at the tile's inputs. An input's setup is one value, so a slower edge into
-       the tile costs setup that only flat timing shows (about 30 ps at a 118 ps edge into a ring
-       input at SS); the tile's input pins carry their wire to the input buffer, 7.6 fF on average
+     - one for each corner (SS at 0.63 V and 100 C, TT, FF), each written in a session of its own.
+       An input's setup is a table over the edge at the pin (0, 50, 100, 200 and 400 ps; about
+       22 ps more at 100 ps than at an ideal edge into a ring input at SS); hold is the value at
+       an ideal edge, the largest. The tile's input pins carry their wire to the input buffer,
+       7.6 fF on average. On the fabric the views read a ring path into a tile 26 ps better than
+       flat timing did; keep a setup margin of 30 ps on paths into the tile, or time flat
    * - SPEF
      - fabric, tile
      - one for each corner

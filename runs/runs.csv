@@ -50,3 +50,6 @@ fabric-cts-5,wsf_fabric,cts,39.0,0,20.0,,,74839,b3bb3d9
 fabric-groute-3,wsf_fabric,groute,31.7,0,19.7,0,,74839,b3bb3d9
 fabric-route-9,wsf_fabric,route,,,,0,0 (13 iterations),74839,b3bb3d9
 fabric-final-4,wsf_fabric,final,8.2,0,7.1,0,0,74839,b3bb3d9
+fabric-groute-4,wsf_fabric,groute,31.0,0,19.7,0,,74839,86a89cd
+fabric-route-10,wsf_fabric,route,,,,0,0 (13 iterations),74839,86a89cd
+fabric-final-5,wsf_fabric,final,8.0,0,7.1,0,0,74839,86a89cd

@@ -107,3 +107,52 @@ The ``core_pop_ready`` paths are gone from the list. The 18 endpoints left all s
 ``u_stop7``'s ``ring_valid``: a ``BUFx2`` drives 18.2 fF of wire to ``u_stop0`` with a 151 ps
 edge, and at the end an ``INVx1`` drives ``u_tile7``'s ring input with a 111 ps edge, where the
 tile's input buffer takes 55.4 ps against about 25 at the ideal edge.
+
+Views whose setup follows the input edge
+----------------------------------------
+
+``write_timing_model`` gives each input's setup as one value, at the edge the SDC sets, and the
+views are written at ideal edges. ``views.tcl`` now writes the model again with every data input
+at 50, 100, 200 and 400 ps, and ``view_edges.py`` makes each of the 413 ``setup_rising`` arcs a
+table over ``constrained_pin_transition`` (commit 86a89cd); hold keeps the ideal edge's value,
+which is the largest. At SS, ``ring_in[0]``:
+
+.. code-block:: text
+
+   edge (ps)          0        50       100       200       400
+   rise setup    -39.03    -26.75    -17.26     -3.52     22.17
+   fall setup    -19.51     -6.49      3.10     16.52     41.48
+
+On record 11's routed fabric (its extracted parasitics, timed at SS in OpenROAD) the worst path
+from ``u_stop7``'s ``ring_valid`` into ``u_tile7`` read +37.5 ps on the old views and +8.9 ps on
+these, where flat timing reads -17.7 ps; the rest of the difference lies in the tile's own
+parasitics and clock tree, which only flat timing sees. The fabric's hold round after routing
+swapped Vt on the routed database to a setup margin of 10 ps; it now works to 30 ps.
+
+Run of commit 86a89cd (the fabric only, on the tile of record 10 with its views written again by
+the new ``views.tcl``; the abstract is the same byte for byte). Placement and the tree came out
+as in the run above; global route after repair read +31.0 ps setup and +19.7 ps hold, and the
+detailed route took the same violation counts to no marker at the 13th iteration. The hold round
+found 35 endpoints under the 30 ps margin on the new views and made 13 cells LVT (27 swaps in
+all); setup at SS read +8.0 ps after it, held back by the distributor's paths. Sign-off:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  ir, clocks, lvs, drc, power, gatesim, equiv, crossings, bench, coverage, mutants, ...
+   OPEN  goals        3 of 4 items passed      fail bench_steal_rate: 0.875 (at least 1)
+   figures: setup 8.0 ps (SS), hold 7.1 ps (FF), port skew 27.2 ps, clock slew 28.3 ps,
+            IR 1.02%, power 84.2 mW, router violations 0, placed cells 19,328
+   SIGNOFF OPEN wsf_fabric (not signed off): 29 passed; open: goals
+
+Flat timing in ``func`` at SS on this run:
+
+.. code-block:: text
+
+   func SS setup: worst 8.0 ps, 0 violating endpoints
+   func SS setup crossing a tile boundary: worst 23.7 ps
+        23.7 ps  u_stop7/ring_valid$_SDFF_PP0_/QN -> u_tile7/u_ring_port/out_payload[26]$_SDFFCE_PN0P_/D
+   PASS flat-timing func SS
