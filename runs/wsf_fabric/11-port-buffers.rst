@@ -148,6 +148,9 @@ all); setup at SS read +8.0 ps after it, held back by the distributor's paths. S
             IR 1.02%, power 84.2 mW, router violations 0, placed cells 19,328
    SIGNOFF OPEN wsf_fabric (not signed off): 29 passed; open: goals
 
+Its routed layout is the one pictured above: the picture of this run's routed database, drawn by
+the same scripts, is the same file byte for byte (the hold round after it swaps Vt only).
+
 Flat timing in ``func`` at SS on this run:
 
 .. code-block:: text
@@ -177,6 +180,9 @@ clones, see the README's weaknesses), and its fabric route took 19 iterations to
 .. code-block:: text
 
    14223  3007  2074  187  143  96  87  87  11  11  11  6  6  4  4  4  2  2  2  0
+
+.. image:: 11-routed-clean.png
+   :width: 600
 
 Every one of the project's checks passed on that run: scan (4 tile chains, 34 fabric chains),
 SLVT, channels, utilization, clock spread (2.8 ps SS, 7.3 ps FF), the four-state runs, flat timing
