@@ -42,3 +42,6 @@ min = 1.0
 [[goal]]
 figure = "bench_steal_latency"
 max = 16
+[[goal]]
+figure = "die_area_um2"
+max = 74840

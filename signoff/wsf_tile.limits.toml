@@ -16,3 +16,6 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.034]
+[[goal]]
+figure = "die_area_um2"
+max = 7006

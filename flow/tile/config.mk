@@ -29,6 +29,7 @@ export ASAP7_USE_VT = LVT RVT
 TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Floorplan
+export TILE_DIE_SIDE = 83.70
 export TILE_UTILIZATION = 0.58
 export TILE_CORE_MARGIN = 1.08
 export TILE_KEEPOUT = 8

@@ -1,4 +1,4 @@
-# wsf_tile floorplan: die from the scan cell area, monitor keep-out, pins, deque columns, taps
+# wsf_tile floorplan: fixed die, monitor keep-out, pins, deque columns, taps
 
 source $::env(TILE_ROOT)/flow/tile/load.tcl
 read_verilog $::env(TILE_INPUT)
@@ -26,12 +26,14 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# Square core at the target utilization, on a 0.54 um grid (ten sites, two rows)
-set utilization $::env(TILE_UTILIZATION)
+# Fixed outline
+# The die side is the one frozen with the RTL (the sign-off die area goal holds it), and the
+# utilization that results is reported against the target.
 set margin $::env(TILE_CORE_MARGIN)
-set core_side [expr {ceil(sqrt(($cell_area + $macro_area) / $utilization) / 0.54) * 0.54}]
-set side [expr {$core_side + 2 * $margin}]
-puts "\[INFO TILE-1\] scan cell area [format %.1f $cell_area] um2, monitor [format %.1f $macro_area] um2, core [format %.2f $core_side] um, die [format %.2f $side] um"
+set side $::env(TILE_DIE_SIDE)
+set core_side [expr {$side - 2 * $margin}]
+set utilization [expr {($cell_area + $macro_area) / ($core_side * $core_side)}]
+puts "\[INFO TILE-1\] scan cell area [format %.1f $cell_area] um2, monitor [format %.1f $macro_area] um2, core [format %.2f $core_side] um, die [format %.2f $side] um, utilization [format %.1f [expr {100 * $utilization}]]% (target [expr {100 * $::env(TILE_UTILIZATION)}]%)"
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $side $side] \
