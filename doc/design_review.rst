@@ -167,3 +167,112 @@ commit fc2977e.
        when both wait with two or more entries free.
      - ``test=backpressure`` and the deque model
      - In the RTL. ``test=backpressure`` passes. Deque model: see the protocol model record.
+
+
+Neighbour eject register and free slot marks
+============================================
+
+The saturation run read a ``steal_rate`` of 0.875, because both starvation rules of R2 put a slot
+onto the victim's only answer link. The change gives every stop a neighbour eject register for the
+flits of its upstream tile, so that no flit needs to take the eject register from a ring flit, and
+lets a stop fill an empty slot that another stop has marked with a flit that leaves the ring no
+later than the marking stop. It was reviewed before the models and the RTL by working concrete
+cases through the changed specification: saturation with tile 7 as the victim, configuration under
+contention, a broadcast and the hold-back behind it, reset in mid-traffic, marks at three stops at
+once, two flits reaching one tile in a cycle, exactly-once delivery and idle, and timing. Findings
+D1 to D8 came from that review. Testbench results are on the RTL of this change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 24 16 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - A mark still costs the saturated victim an answer when the answer in its ``ring_out`` is for
+       a tile beyond the marking stop. A stop 3 mark set in cycle 3162 on tile 7's answer for
+       tile 4 is filled at stop 4 by tile 3's probe for tile 7, tile 2's probe meanwhile gets in
+       elsewhere, and the slot reaches stop 0 empty with the mark in cycle 3167, where tile 7's
+       answer for tile 4 may not enter it.
+     - moderate
+     - The specification states when a window reads 1.0: no stop has waited 16 cycles for a slot
+       in the window or in the 8 cycles before it, and each mark costs at most one answer. The
+       saturation run reports the marks set by every stop. A rule that hands a mark on to the
+       next slot the victim leaves empty would remove the loss, and needs its own bound.
+     - ``test=saturation``, with the marks it reports
+     - ``steal_rate`` 1.000 in all eight windows and ``steal_rate_cold`` 1.000. Stop 5 set two
+       marks during the run, and no window lost an answer. The hand-over rule is not adopted.
+   * - D2
+     - The bound of stolen descriptors for a tile that reaches the ring only through a mark is
+       not derived, and the ring run's tile 5 also met ordinary free slots, because stop 6
+       removed tile 7's answers for tile 6 on its entry link.
+     - moderate
+     - The specification gives the rate at which such a tile still enters the ring: one flit in
+       every 32 cycles at stops 1 to 7 and in every 48 at stop 0. The ring run's case is changed
+       so that its tile's entry link carries only flits that pass its stop, and the descriptor
+       bound is derived from the rate in the design specification, section Verification.
+     - ``test=ring``
+     - Derived. On the RTL of this change, tile 5 stole 12 descriptors in the 300 cycles after
+       its first, against the 8 asked for, with stop 6 setting 14 marks.
+   * - D3
+     - "Not until 8 cycles after a broadcast was taken" also reads as cycle c+8. A unicast for
+       tile 0 taken then is in stop 0's neighbour eject register in c+9 and in tile 0's
+       ``ring_in_neighbour`` register in c+10, the cycle in which the broadcast is in its
+       ``ring_in`` register, and the tile has one configuration write.
+     - moderate
+     - The hold-back is given as a cycle number: with the broadcast taken in cycle c, the
+       unicast is offered no earlier than c+9. The RTL's count already gives c+9.
+     - the ring model's configuration order property, which fails with the hold-back one cycle
+       short, and ``test=config``
+     - In the specification and the ring model.
+   * - D4
+     - R2's fix (an entering flit takes the eject register after 16 cycles) and C2's reason for
+       the decoder's offer in every other cycle no longer hold.
+     - minor
+     - R2's starvation case is now covered by the neighbour eject register, so a flit for the
+       downstream tile never waits at stops 1 to 7 and waits at most one cycle at stop 0. C2's
+       hazard is gone, because the eject register takes only ring flits and the priority bit
+       serves the decoder and tile 7 in turn. The decoder now offers its flit in every cycle,
+       because the ring slot model showed that a flit offered on one parity only can wait past
+       the stop 0 bound, all slots reaching stop 0 on the same parity in a loop of 8. Two
+       configuration flits still never enter in consecutive cycles.
+     - the ring slot model's wait property, and the decoder gap property of the ring model
+     - In the specification and the RTL.
+   * - D5
+     - The new slot grant picks an entry of an 8-bit mask with the late destination of the tile's
+       flit, one level more on the ``ring_out`` to ``ring_out_taken`` loop, which ended the worst
+       flat path of record 11.
+     - minor
+     - The stop forms the grant for every destination from the upstream slot, the marks and its
+       wait state, and the decoded destination selects one in the last AND-OR before
+       ``ring_out_taken``.
+     - flat timing across the hierarchy, stops 0 and 7
+     - In the RTL. Flat timing not yet run.
+   * - D6
+     - Configuration bounds that the testbench needs were not given.
+     - minor
+     - The interface specification gives them once: the decoder takes the next tile configuration
+       beat at most 56 cycles after the one before, and a write takes effect at every tile it
+       names by the end of the 11th cycle after stop 0 takes it.
+     - ``test=config`` and ``test=ring``
+     - In the specification.
+   * - D7
+     - The neighbour eject register could be a wire from tile k-1's ``ring_out`` to tile k's
+       ``ring_in_neighbour`` register, saving 576 flops in the top and one cycle of latency.
+     - minor
+     - Not adopted. It would add a tile-to-tile path through the channel with a budget of its own
+       in place of the 0.35 ns of ``ring_in``, and the steal latency of 14 cycles is kept as
+       specified.
+     - not applicable
+     - Closed.
+   * - D8
+     - The branch's copy of the design specification predates the text that fixes the tile side
+       since the RTL freeze.
+     - minor
+     - That paragraph is kept as on the main line when the change is merged.
+     - not applicable
+     - Open until the merge.

@@ -100,10 +100,10 @@ Ring flit
      - register address [59:52], data [31:0], other bits 0
 
 A flit with valid 0 carries nothing. Bits 67:64 are used only in the ring registers of the stops.
-Every eject register, and so every ``ring_in``, carries them as 0, and a tile drives bits 68:64 of
-``ring_out`` at 0. The tile trusts the stop's routing. It checks neither the destination, the
-broadcast bit nor the reservation of a flit on ``ring_in``, and it hands a kind 1 or kind 2 flit
-to the thief of the core the flit names.
+Both eject registers of every stop, and so every ``ring_in`` and ``ring_in_neighbour``, carry them
+as 0, and a tile drives bits 68:64 of ``ring_out`` at 0. The tile trusts the stop's routing. It
+checks neither the destination, the broadcast bit nor the reservation of a flit on either ring
+input, and it hands a kind 1 or kind 2 flit to the thief of the core the flit names.
 
 Ingress beat
 ------------
@@ -277,7 +277,13 @@ instance.
    * - ``ring_in``
      - in
      - 80
-     - from the stop's eject register, captured every cycle, never refused
+     - from the stop's eject register (flits that came round the ring), captured every cycle,
+       never refused
+   * - ``ring_in_neighbour``
+     - in
+     - 80
+     - from the stop's neighbour eject register (flits of the upstream tile, and at tile 0 the
+       decoder's unicast configuration), captured every cycle, never refused
    * - ``ring_out``
      - out
      - 80
@@ -380,12 +386,18 @@ FIFO, so the descriptor reaches its deque two cycles after ``dist_valid`` at the
 Ring ports of a tile
 --------------------
 
-``ring_in`` is captured into the tile's ``ring_in`` register at every edge. The tile never
-refuses it, and never needs to, because every flit that can reach a tile has room waiting (see
-Stealing below). ``ring_out`` holds its flit until the stop raises ``ring_out_taken``, and the
-next answer or probe (or none) is loaded at that edge. An empty ``ring_out`` is loaded at any
-edge. ``ring_out_taken`` is high only
-in a cycle in which ``ring_out`` holds a valid flit.
+``ring_in`` and ``ring_in_neighbour`` are captured into the tile's two ring input registers at
+every edge, so a tile takes up to two flits a cycle. The tile never refuses either, and never
+needs to, because every flit that can reach a tile has room waiting (see Stealing below).
+``ring_in`` carries the flits that came round the ring to this tile's stop, and
+``ring_in_neighbour`` the flits that the upstream tile sent to this tile, which leave the ring at
+the stop where they enter. At tile 0 it also carries the decoder's unicast configuration.
+
+``ring_out`` holds its flit until the stop raises ``ring_out_taken``, and the next answer or probe
+(or none) is loaded at that edge. An empty ``ring_out`` is loaded at any edge.
+``ring_out_taken`` is high only in a cycle in which ``ring_out`` holds a valid flit. A flit for
+the downstream tile is taken in the cycle it is first offered, except at stop 0, where it can
+wait for the decoder (see The eject registers).
 
 
 Flow hash and routing
@@ -412,10 +424,11 @@ Tile registers
 
 A tile register is written by a configuration flit (kind 3) whose destination is the tile or
 whose broadcast bit is set. The write is staged once, so the new value is taken at the edge that
-ends the cycle after the one in which the flit is held in the tile's ``ring_in`` register, and it
-governs every decision from the cycle after that edge. For example, a flit held in ``ring_in`` in
-cycle n changes the register at the end of cycle n+1. Other addresses are ignored, and so are
-unused data bits.
+ends the cycle after the one in which the flit is held in one of the tile's ring input
+registers, and it governs every decision from the cycle after that edge. For example, a flit held
+in ``ring_in`` in cycle n changes the register at the end of cycle n+1. Other addresses are
+ignored, and so are unused data bits. A tile never holds two configuration flits in one cycle
+(see One configuration register).
 
 .. list-table::
    :header-rows: 1
@@ -512,19 +525,20 @@ slot is always empty when it arrives. A configuration write never cancels a prob
 Victim
 ------
 
-A probe held in the ``ring_in`` register goes to the steal engine's serve register, or into the
-28-entry probe queue in front of it when older probes wait. Probes are served oldest first, at
-most one a cycle, and only while fewer than two answers wait in the answer queue. For each, the
-steal engine chooses a deque by rotating priority among deques with a count of at least 1 and a
-tail atomic tag of 0, and requests a steal there. The search starts after the deque chosen last,
-at deque 0 after reset, and the choice counts as the last one even when its steal is refused. A
-granted steal is answered with kind 1 and the tail descriptor. If no deque is eligible, or the
-steal is refused (count 1 and the take wins), the answer is kind 2, and no other deque is tried.
-An atomic descriptor is never stolen.
+A probe held in either ring input register goes to the steal engine's serve register, or into the
+28-entry probe queue in front of it when older probes wait. When both registers hold a probe, the
+one in ``ring_in`` counts as the older, so the queue can be written twice in a cycle. Probes are
+served oldest first, at most one a cycle, and only while fewer than two answers wait in the answer
+queue. For each, the steal engine chooses a deque by rotating priority among deques with a count of
+at least 1 and a tail atomic tag of 0, and requests a steal there. The search starts after the
+deque chosen last, at deque 0 after reset, and the choice counts as the last one even when its
+steal is refused. A granted steal is answered with kind 1 and the tail descriptor. If no deque is
+eligible, or the steal is refused (count 1 and the take wins), the answer is kind 2, and no other
+deque is tried. An atomic descriptor is never stolen.
 
-Without contention, a probe held in the victim's ``ring_in`` register in cycle n has its answer
-in the victim's ``ring_out`` register in cycle n+2. An uncontended steal from an adjacent tile,
-counted from the edge at which the thief core's last descriptor is accepted to the first edge
+Without contention, a probe held in one of the victim's ring input registers in cycle n has its
+answer in the victim's ``ring_out`` register in cycle n+2. An uncontended steal from an adjacent
+tile, counted from the edge at which the thief core's last descriptor is accepted to the first edge
 after which ``core_pop_valid`` shows the stolen descriptor, takes 14 cycles.
 
 Bounds
@@ -532,8 +546,9 @@ Bounds
 
 A thief never names its own tile, and each core has at most one probe out, so at most 28 probes
 (seven tiles of four cores) are ever outstanding against one tile. The probe queue and the serve
-register hold 29, so the queue never overflows. A tile has at most four probes of its own
-outstanding.
+register hold 29, so the queue never overflows, whether one or two probes arrive in a cycle. A
+tile has at most four probes of its own outstanding, so two answers that reach a tile in the same
+cycle, one on each ring input, are always for different cores.
 
 
 Where requests meet
@@ -634,76 +649,125 @@ cores rotate, core 0 first after reset. A probe that loses stays requested at it
 One ring slot
 -------------
 
-Stop k holds a ring register R and an eject register E. Each cycle it sees the upstream ring
-register U (stop k-1's R, stop 7's for stop 0), the flit T in tile k-1's ``ring_out``, and at
-stop 0 also the decoder's configuration flit C. T has waited n cycles when it has been valid in
+Stop k holds a ring register R, an eject register E and a neighbour eject register N. Each cycle
+it sees the upstream ring register U (stop k-1's R, stop 7's for stop 0), the flit T in tile
+k-1's ``ring_out``, and at stop 0 also the decoder's configuration flit C. E drives tile k's
+``ring_in`` and N its ``ring_in_neighbour``. T has waited n cycles when it has been valid in
 ``ring_out`` for n cycles without being taken, so a rule for a wait of 16 cycles applies from the
 17th cycle on. The count stops at 16 and restarts when the flit is taken. The slot passed on to R
 is decided in this order:
 
-#. U goes on to R, unless it is a unicast for tile k that goes to E, or a broadcast that has come
-   back to stop 0, which goes to E and is removed. A removed flit leaves its slot empty, with its
-   mark if it had one.
-#. A slot that comes back to stop k with k's own mark has the mark cleared, whether the slot is
-   full or empty, and k then holds no mark.
-#. If the slot is then empty and carries no mark, T (for a tile other than k) takes it. A
-   broadcast is injected only at stop 0, into R. An entering flit is never marked, and its bit 67
-   is 0.
-#. When T has waited 16 cycles and stop k holds no mark, k marks the next flit that passes on
-   through R without a mark (reserved set, holder k). That can be the flit whose mark k has just
-   cleared. When the marked flit is removed at its destination, its slot goes on empty with the
-   mark until it reaches k.
+#. U goes on to R, unless it is a unicast for tile k, which goes to E and is removed, or a
+   broadcast, which is copied to E and goes on, except at stop 0, where it has come back and is
+   removed. A removed flit leaves its slot empty, with its mark if it had one.
+#. A slot that comes back to stop k with k's own mark has the mark cleared, and k then holds no
+   mark. Such a slot is always empty at this point (see Slot marks below).
+#. T for tile k goes to N, never into the slot (see The eject registers).
+#. T for another tile takes the slot if it is empty and carries no mark. It also takes an empty
+   slot that carries the mark of another stop h, provided it leaves the ring at a stop no later
+   than h. For a flit for tile d, that means (d - k) mod 8 lies between 1 and (h - k) mod 8. A
+   flit that enters a marked slot carries the mark on with it. A broadcast is injected only at
+   stop 0, and only into an empty slot without a mark.
+#. When T has waited 16 cycles for the slot and stop k holds no mark, k marks the next flit that
+   passes on through R without a mark (reserved set, holder k). A stop never marks a flit that it
+   injects. When the marked flit is removed at its destination, its slot goes on empty with the
+   mark, and stops on the way can fill it again under rule 4, until it reaches k.
 
-A stop takes T in the cycle it raises ``ring_out_taken``, into R or E. The ring never stalls.
+A stop takes T in the cycle it raises ``ring_out_taken``, into R or N. The ring never stalls.
 
-At stop 0 the decoder offers C only every other cycle, and the wait of C counts from its first
-offer, the cycles between offers included. C follows the same rules as T. One priority bit
-decides between T and C when both wait, with tile 7 first after reset, and the priority passes to
-the other side whenever the side holding it enters while the other waits. Both enter in the same
-cycle when one needs E and the other the slot, except when the one taking E displaces U from E,
-because U then keeps the slot.
+For example, stop 3 holds a mark on a slot that reaches stop 0 empty. Tile 7's answer for tile 2
+can take it, because that answer leaves the ring at stop 2 and the slot reaches stop 3 empty. Its
+answer for tile 5 cannot, and waits for the next slot. Its answer for tile 3 can, because stop 3
+removes it, clears the mark and can hand the slot to tile 2 in the same cycle.
 
-One eject register
-------------------
+At stop 0, C follows the same rules as T, and its wait counts the cycles it is offered. One
+priority bit decides between T and C when both want N or both can take the slot, with tile 7
+first after reset. The priority passes to the other side whenever the side holding it enters
+while the other offers a flit. When one wants N and the other the slot, both enter in the same
+cycle.
 
-E at stop k can be wanted by U (a unicast for tile k, or a broadcast, which is copied), by T for
-tile k, and at stop 0 by a unicast C for tile 0, which follows the same rules as T.
+Slot marks
+----------
+
+Each stop holds at most one mark. A marked slot always reaches its holder empty, because every
+flit leaves the ring at its destination within one loop, broadcasts at stop 0, and a flit enters a
+slot marked by h only if it leaves before h or at h.
+
+A stop h that marks a slot keeps the mark until that slot is back, one loop of 8 cycles later,
+so slots marked by h pass any other stop at most once in any 8 consecutive cycles. Of any 8
+consecutive slots that reach stop k, at most 7 therefore carry another stop's mark. Once T has
+waited 16 cycles, a slot without such a mark reaches k within 8 cycles. T either takes it or
+marks it, and the marked slot is back empty 8 cycles later. At stops 1 to 7 an entering flit
+therefore waits at most 16 + 2 x 8 - 1 = 31 cycles. At stop 0 a slot that comes back with the
+mark can go to the other side first, which then gives the waiting side the priority, so tile 7's
+flits and the decoder's wait at most 16 + 4 x 8 - 1 = 47 cycles. A flit that has waited 31
+cycles is taken in its 32nd cycle, and ``ring_out`` loads the next flit at the same edge, so a tile
+that reaches the ring only through marks still gets one flit onto it in every 32 cycles at stops 1
+to 7, and in every 48 at stop 0.
+
+A mark that crosses the link from a victim's stop to the next one, where the victim's answers
+enter, costs the victim that cycle's answer only if the answer in its ``ring_out`` is for a tile
+beyond the marking stop. A victim therefore answers every cycle in any stretch in which no mark of
+another stop crosses that link.
+
+The eject registers
+-------------------
+
+E at stop k takes only flits from U: a unicast for tile k, and a copy of every broadcast. N at
+stop k takes only T for tile k, and at stop 0 also a unicast C for tile 0, which follows the same
+rules as T. Neither register is ever wanted by two flits except N at stop 0, where the priority
+bit decides between T and C. So every flit that reaches its destination stop leaves the ring
+there, no flit goes round the ring a second time, and T for tile k is taken in the cycle it is
+first offered at every stop but stop 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 30 36
+   :widths: 30 30 40
 
-   * - U
-     - Entering flit for tile k
-     - Outcome
-   * - for tile k, or a broadcast
-     - none
-     - U to E
-   * - configuration for tile k, or a broadcast
-     - waiting
-     - U to E, the entering flit waits
-   * - for tile k, not configuration
-     - waited fewer than 16 cycles
-     - U to E, the entering flit waits
-   * - for tile k, not configuration
-     - waited 16 cycles
-     - entering flit to E, U stays in R for one more loop
-   * - not for tile k
-     - waiting
-     - entering flit to E
+   * - Flit
+     - Register
+     - Reaches tile k on
+   * - U, unicast for tile k
+     - E, removed from the ring
+     - ``ring_in``
+   * - U, broadcast
+     - E as a copy, removed at stop 0 only
+     - ``ring_in``
+   * - T for tile k
+     - N
+     - ``ring_in_neighbour``
+   * - C, unicast for tile 0 (stop 0 only)
+     - N, shared with T by the priority bit
+     - ``ring_in_neighbour`` of tile 0
 
-At stop 0, when T and C both want E, the priority bit decides. Every eject succeeds, and a
-configuration flit is never sent round again.
+A tile therefore takes at most two flits a cycle, one on each ring input, and both are captured
+at the next edge. Every eject succeeds.
 
 One configuration register
 --------------------------
 
-The decoder holds one flit at a time. Configuration flits in the ring registers move one stop a
-cycle and are never held back or sent round again. A broadcast reaches tile 0 last, when it comes
-back to stop 0 eight cycles after it was injected, while a unicast for tile 0 goes straight into
-stop 0's eject register. The decoder therefore does not offer a unicast for tile 0 until 8 cycles
-after a broadcast was taken. Every tile applies its configuration writes in stream order, so of
-two writes to one tile register the later one is left.
+The decoder holds one flit at a time and offers it in every cycle from the one after it is loaded
+until stop 0 takes it. It loads the next flit in the cycle after a take at the earliest, so two
+configuration flits never enter the ring in consecutive cycles. Configuration flits in the ring
+registers move one stop a cycle and are never held back or sent round again.
+
+A broadcast reaches tile 0 last, when it comes back to stop 0 eight cycles after it was injected,
+while a unicast for tile 0 goes straight into stop 0's neighbour eject register. The decoder
+therefore holds back a unicast for tile 0 behind a broadcast. When stop 0 takes a broadcast in
+cycle c, the decoder offers a unicast for tile 0 no earlier than cycle c+9. The broadcast is then
+in tile 0's ``ring_in`` register in cycle c+10, and the unicast in its ``ring_in_neighbour``
+register in cycle c+11 at the earliest. Taken one cycle earlier, the two would reach tile 0 in the
+same cycle. Configuration reaches every other tile on ``ring_in`` only. So a tile never holds two
+configuration flits in one cycle, and every tile applies its configuration writes in stream
+order, so of two writes to one tile register the later one is left.
+
+A tile configuration beat that the decoder takes in cycle a is offered from cycle a+1, or from a+8
+at the latest when it is a unicast for tile 0 behind a broadcast. Stop 0 takes it at most 47 cycles
+later, so by cycle a+55, and a tile configuration beat waiting behind it is taken in the cycle
+after, so at most 56 cycles after the one before. A write that stop 0 takes in cycle x is held in
+the ring input register of tile k (1 to 7) in cycle x+k+2, and takes effect at the edge that ends
+cycle x+k+3. At tile 0 a unicast takes effect at the end of cycle x+3 and a broadcast at the end of
+cycle x+11, which is the last of any write.
 
 
 Idle and monitor
@@ -712,11 +776,11 @@ Idle and monitor
 ``tile_idle`` is a register, set during reset. After each edge it is high when the tile held no
 descriptor after the edge before, so it follows the tile's contents one cycle late. A descriptor
 is held in a deque, in a push port's register or skid, in a pop port's presented register, take
-entries or kept slot, in the receive FIFO or its input register, or as a stolen descriptor in the
-``ring_in`` register, the answer queue or ``ring_out``.
+entries or kept slot, in the receive FIFO or its input register, or as a stolen descriptor in
+either ring input register, the answer queue or ``ring_out``.
 
 The fabric top registers a quiet flag each cycle. The fabric is quiet when every ``tile_idle`` is
-high, no stop holds a stolen descriptor (kind 1) in R or E, and no descriptor is in the ingress
+high, no stop holds a stolen descriptor (kind 1) in R, E or N, and no descriptor is in the ingress
 port register, the skid, the send stage or on ``dist_valid``. ``fabric_idle`` is high after the
 17th edge of a run of quiet cycles, counting the edge that ends the first of them, and low after
 the second edge of a busy run, counting the same way. It is low during reset. Probes, refusals
@@ -820,9 +884,9 @@ After reset
      - Value
    * - deques, pop buffers, kept slots, push ports, receive FIFOs
      - empty, no probe outstanding
-   * - probe queues, serve registers, answer queues, ``ring_in`` and ``ring_out`` registers
+   * - probe queues, serve registers, answer queues, both ring input registers, ``ring_out``
      - empty
-   * - ring and eject registers of every stop
+   * - ring, eject and neighbour eject registers of every stop
      - empty, with no reservation marks and no waits counted
    * - ingress port register and skid, decoder
      - empty
@@ -860,7 +924,8 @@ the tile and the fabric, and rules 2 and 3 are covered by ``test=ring`` and ``te
 #. The sign-off SDC of mode ``shift`` holds ``scan_en`` at 1 on the flops' SE pins only and leaves
    the SE pins of the clock gates free, so the deque entry flops are clocked and their shift hold
    is timed. The flow's own SDC leaves ``scan_en`` free.
-#. A configuration flit is never sent round the ring again, and the decoder offers one only every
-   other cycle (see One ring slot and One eject register).
+#. A configuration flit is never sent round the ring again, and two configuration flits never
+   enter the ring in consecutive cycles (see The eject registers and One configuration
+   register).
 #. The last free entry of each deque is kept for core pushes, and core and distributor alternate
    when both wait with two or more entries free (see Core and distributor pushes).

@@ -39,8 +39,8 @@ Beats with ``ingress_tuser`` high carry configuration. They go, in stream order 
 themselves, to the configuration decoder, which either writes the flow table or sends a
 configuration flit round the ring to one tile or to all of them. A configuration beat can pass a
 descriptor that waits for credit in the send stage, because that descriptor has already looked up
-its flow table entry. The decoder holds one flit at a time and offers it to ring stop 0 every
-other cycle.
+its flow table entry. The decoder holds one flit at a time and offers it to ring stop 0 until the
+stop takes it.
 
 Local work
 ----------
@@ -72,8 +72,10 @@ threshold (1 at reset, so only a core with nothing left probes by default). Both
 registers, so the decision is made at the start of a cycle. The core sends one probe to a victim
 tile and waits.
 
-At the victim, a probe decoded in the ``ring_in`` register moves into the steal engine's serve
-register, through the 28-entry probe queue if older probes wait. In the next cycle the engine
+At the victim, a probe decoded in one of the tile's two ring input registers moves into the steal
+engine's serve register, through the 28-entry probe queue if older probes wait. Up to two probes
+arrive in a cycle, one that came round the ring and one from the upstream tile, so the queue
+takes two writes a cycle and the engine serves one. In the next cycle the engine
 picks one of its four deques by rotating priority among those whose tail is present and not
 atomic, requests a steal there, and loads the answer into ``ring_out``. The tail descriptor is
 selected by the engine's own deque choice, in parallel with the arbiters, and only the last gate
@@ -92,40 +94,53 @@ field of every flit.
 The stolen descriptor lands in a slot of the thief's pop buffer that is kept for it, and is
 presented to the core ahead of local work. The probe stays outstanding until the answer is a
 refusal or the stolen descriptor has left the kept slot. A core therefore has at most one probe
-out, and its kept slot is always empty when an answer arrives.
+out, and its kept slot is always empty when an answer arrives. Two answers can reach a tile in one
+cycle, one on each ring input, and they are then for two different cores, so each pop port selects
+its stolen descriptor from the input that names its core.
 
 In rotate mode (the default) the first victim is the next tile downstream. A refusal moves the
 core on to the following tile, and a stolen descriptor keeps it where it is. The rotation skips
 the thief's own tile, and a fixed victim equal to the tile's own ID turns probing off. At most
 seven tiles with four cores each can probe one tile, which sizes the probe queue at 28. With the
-serve register in front of it, 29 probes fit.
+serve register in front of it, 29 probes fit. The bound counts probes, not arrivals per cycle, so
+it holds with two writes a cycle.
 
 The ring
 --------
 
-Ring stop k ejects to tile k and takes the flits that tile k-1 sends. A flit for tile k leaves the
-ring at stop k, and an eject always succeeds because every receiver is sized for what can be
+Ring stop k ejects to tile k and takes the flits that tile k-1 sends. It has two eject registers.
+The eject register takes the flits that came round the ring for tile k, and the neighbour eject
+register takes tile k-1's flits for tile k, which enter and leave the ring at the same stop.
+Tile k captures both every cycle (``ring_in`` and ``ring_in_neighbour``), so it can take one ring
+flit and one neighbour flit in the same cycle. Neither register is ever wanted by two flits at
+once, except the neighbour register of stop 0 (below), so an eject always succeeds and no flit
+ever goes round the ring a second time. Every receiver behind them is sized for what can be
 outstanding. A flit from tile k-1 for another tile waits for an empty slot, and the stop tells the
 tile with ``ring_out_taken`` in the cycle it takes the flit, so the stop needs no inject buffer.
 The ring never stalls.
 
-Both waits are bounded. When a flit has waited 16 cycles for a slot, its stop marks the next
-unmarked flit that passes, and when that flit is removed at its destination its slot travels on
-empty with the mark until it returns to the marking stop. A flit for tile k itself needs stop k's
-eject register rather than a slot. After 16 cycles of waiting it takes the eject register, and
-the ring flit for tile k in that cycle goes once more round the loop. Configuration flits are
-never sent round again, and the decoder offers its flit only every other cycle, so a waiting flit
-always meets a cycle in which it can win.
+The wait for a slot is bounded by a slot mark. When a flit has waited 16 cycles, its stop marks the
+next unmarked flit that passes, and when that flit is removed at its destination its slot travels
+on empty with the mark until it returns to the marking stop. On the way, a stop can put a flit of
+its own into the marked slot if that flit leaves the ring before the marking stop or at it, so the
+slot still comes back empty. A mark therefore keeps a slot only from flits that would carry it
+past the marking stop. A victim's answers in particular can use a marked slot whenever they are
+for a tile before the marking stop. The bound is derived in the interface
+specification, section Slot marks: 31 cycles at stops 1 to 7 and 47 at stop 0.
 
 The ring runs east along the lower row from T0 to T3, up through stop 4 at the east end, west
 along the upper row from T4 to T7, and down through stop 0 at the west end. Stop 0 also takes the
-decoder's configuration flits, which follow the same rules as the flits of tile 7, and one
-priority bit decides between the two when both wait.
+decoder's configuration flits, which follow the same rules as the flits of tile 7. One priority
+bit decides between the two when both want the neighbour eject register of stop 0 or both can
+take the slot, and it passes to the other side whenever its holder enters. Configuration flits
+are never sent round again, and the decoder loads a new flit only after the last one was taken,
+so two never enter in consecutive cycles.
 
 A broadcast is injected at stop 0 and reaches tile 0 last, when it comes back eight cycles later,
-while a unicast for tile 0 goes straight into stop 0's eject register. The decoder therefore holds
-back a unicast for tile 0 for 8 cycles after a broadcast is taken, so every tile applies its
-configuration in stream order.
+while a unicast for tile 0 goes straight into stop 0's neighbour eject register. The decoder
+therefore holds back a unicast for tile 0 for 8 cycles after a broadcast is taken, so every tile
+applies its configuration in stream order, and tile 0 never gets two configuration flits in one
+cycle.
 
 Idle
 ----
@@ -156,12 +171,13 @@ Units
      - presented register, two take entries and the kept slot for a stolen descriptor, driving
        ``core_pop_*``
    * - ``wsf_steal_engine``
-     - 28-entry probe queue and serve register, deque choice, flow-affinity filter, one answer a
-       cycle
+     - 28-entry probe queue with two writes a cycle and serve register, deque choice,
+       flow-affinity filter, one answer a cycle
    * - ``wsf_thief``
      - probe decision and victim choice per core, one outstanding probe per core
    * - ``wsf_ring_port``
-     - ``ring_in`` register and decode, two-entry answer queue, ``ring_out`` register
+     - ``ring_in`` and ``ring_in_neighbour`` registers and their decode, two-entry answer queue,
+       ``ring_out`` register
    * - ``wsf_dist_port``
      - input register and six-entry receive FIFO for distributor pushes, one credit pulse per
        entry freed
@@ -179,8 +195,8 @@ Units
    * - Unit
      - Function
    * - ``wsf_ring_stop`` (x8)
-     - ring register, eject register, same-cycle take of the upstream tile's ``ring_out``,
-       slot and eject reservation
+     - ring register, eject register, neighbour eject register, same-cycle take of the upstream
+       tile's ``ring_out``, slot marks
    * - ``wsf_ingress_distributor``
      - AXI4-Stream port register and two-entry skid, flow hash, flow table lookup, broadcast bus
        with a credit count per tile
@@ -238,9 +254,9 @@ contention. The uncontended count for a thief at tile t and a victim at t+1 is 1
    * - 1
      - probe in the thief's ``ring_out`` register
    * - 2
-     - eject register of stop t+1 (the probe enters and leaves at the same stop)
+     - neighbour eject register of stop t+1 (the probe enters and leaves at the same stop)
    * - 3
-     - victim ``ring_in`` register
+     - victim ``ring_in_neighbour`` register
    * - 4
      - arbitration in the victim's deque, answer register
    * - 5
@@ -259,26 +275,62 @@ Ring capacity
 -------------
 
 A probe to a victim d stops downstream enters at stop t+1 and crosses d-1 links between stops,
-and its answer enters at stop t+d+1 and crosses 7-d links back to stop t. Every steal therefore
-occupies six of the eight links for one cycle each, whatever the distance, and the ring as a
-whole can deliver at most 8/6 stolen descriptors a cycle.
+and its answer enters at stop t+d+1 and crosses 7-d links back to stop t. A flit for the next
+tile downstream crosses no link, because it enters and leaves at the same stop through the
+neighbour eject register. Every steal therefore occupies six of the eight links for one cycle
+each, whatever the distance, and the ring as a whole can deliver at most 8/6 stolen descriptors a
+cycle.
 
-When all seven other tiles probe one victim v, the link from stop v to stop v+1 carries nothing
-(probes to v leave at stop v and answers from v enter at stop v+1), so every answer of the
-victim finds an empty slot at once. Each other link is crossed by six of the seven thieves'
-steals, so at one stolen descriptor a cycle from the victim no link carries more than 6/7 of a
-flit a cycle. The 28 probes that can be outstanding against the victim, over a loop of about 14
-cycles, offer about two probes a cycle, so the victim's own limit of one answer a cycle is the
-one that binds.
+When all seven other tiles probe one victim v, the link from stop v to stop v+1 carries no flit,
+because probes to v leave at stop v and answers from v enter at stop v+1. Each other link is
+crossed by six of the seven thieves' steals, so at one stolen descriptor a cycle from the victim
+no link carries more than 6/7 of a flit a cycle. The victim takes up to two probes a cycle (one
+from tile v-1 on ``ring_in_neighbour``, one from the ring on ``ring_in``) and serves one. The 28
+probes that can be outstanding against it, over a loop of about 14 cycles, offer about two probes
+a cycle, so the victim's own limit of one answer a cycle is the one that binds.
+
+Only an empty slot with a mark can still cross the victim's answer link, when a thief upstream
+has waited 16 cycles and its stop h has marked a flit. The victim's answer for tile v+1 never
+needs a slot, and its answers for the tiles from v+2 up to h can take the marked slot. A mark
+therefore costs the victim an answer only when the answer in its ``ring_out`` is for a tile beyond
+h, as seen from stop v+1. A window in which no stop has waited 16 cycles for a slot, in the window
+or in the 8 cycles before it, carries no mark across the answer link, and the victim then answers
+in every cycle of it. A stop that does reach 16 cycles costs the victim at most one answer for that
+mark.
 
 Saturation window
 -----------------
 
-Every steal removes one descriptor from the victim for good, because its cores push and pop one
-each a cycle and keep their counts level. A steal is granted without a race only while the deque
-holds two or more. Starting from full deques, a victim serving one steal a cycle can keep that up
-for about 4 x (``DEQUE_DEPTH`` - 2) cycles, which is 4 x (8 - 2) = 24 cycles. The saturation run
-measures ``steal_rate`` in that window, counting stolen descriptors only.
+Under saturation each victim deque takes a push and a pop every cycle and gives up a quarter of
+the tile's steals, so it loses one entry every four cycles. A steal is granted without a race only
+while the deque holds two or more, so the victim can serve at the full rate only for a window of a
+few tens of cycles. The window must also find the thieves already probing at their steady rate,
+which a cold start does not give, because every thief's first probe arrives in the same few
+cycles.
+
+The saturation run therefore starts with a warm-up. The victim's cores push whenever their push
+ports are ready and pop nothing, so each deque stays full and is refilled from its push port after
+every steal, while the seven other tiles probe the victim as fast as it answers. The warm-up ends
+once every thief core has been answered twice, which takes 100 to 200 cycles. The victim's cores
+then pop every cycle as well. Their push ports still hold the pushes that the full deques refused,
+so the window opens in the first cycle after every victim port has taken a push again, which must
+come within 4 cycles of the first pop. Each deque is down to ``DEQUE_DEPTH`` - 1 after its first
+take and gives at most one steal before the window opens, so it still has ``DEQUE_DEPTH`` - 3
+steals to give, and the window lasts 4 x (``DEQUE_DEPTH`` - 3) = 20 cycles. In every cycle of it
+each of the victim's four deques takes a push and a pop, and the run fails if a victim port misses
+either.
+
+The deques are then filled again with the pops held off, and the window is repeated until eight
+windows, 160 cycles, have been measured. One window alone is too short. A slot mark, the one rule
+that can cost the victim an answer, follows a wait of 16 cycles, so such losses come far apart and
+could fall between the windows of a single pass.
+``steal_rate`` is the number of window cycles in which the victim sends a stolen descriptor,
+divided by 160. Each send is placed in its window cycle from the cycle in which the thief pops the
+descriptor, less the links of the answer's path and a fixed 4 cycles.
+
+The run also keeps the cold-start measurement, in which the victim's deques start full and the
+thieves all start at once, and the window is the first 4 x (``DEQUE_DEPTH`` - 2) = 24 cycles from
+the first send. It prints that figure as ``steal_rate_cold``, which has no goal.
 
 
 Sizes
@@ -331,14 +383,17 @@ The locked ceilings are 50,000 cells for the tile and 24,000 for the top's own l
 
 The deque entries are 4 x 8 x 64 = 2,048 flops a tile. The first plan counted 3,072 of them at
 depth 12, and the pop and push ports hold about 1,000 flops more than it counted (the presented
-register, two take entries and kept slot of each pop port, and each push port's register and
-skid). The top's flops are mostly its ring stops, at about 170 each (the ring and eject registers
-and the wait counters), together with the distributor's port register and skid and the 64 x 5-bit
-flow table. The synthesized top holds no port buffers. They are added at placement, about 4,300 of
-them, one for each bit of the 4,224 core port pins and of the ingress and monitor pins. The first
-placement on a provisional tile brought the top to about 14,700 cells, 22% over the planned
-12,000, and the placement around the measured tile's abstract to 15,382 (4,432 of them port
-buffers). Both are under the ceiling.
+register, two take entries and kept slot of each pop port, and each push port's register and skid).
+The top's flops are mostly its ring stops, at about 170 each (the ring and eject registers and the
+wait counters), together with the distributor's port register and skid and the 64 x 5-bit flow
+table. The neighbour eject register adds 72 flops to each stop and the ``ring_in_neighbour``
+register 72 to each tile (valid, kind, source, core and payload, since the destination is known and
+the reservation fields are 0), so 576 flops in the top and 72 in a tile, with a 64-bit select in
+front of each pop port's kept slot and a second write port on the probe queue. The synthesized top
+holds no port buffers. They are added at placement, about 4,300 of them, one for each bit of the
+4,224 core port pins and of the ingress and monitor pins. The first placement on a provisional tile
+brought the top to about 14,700 cells, 22% over the planned 12,000, and the placement around the
+measured tile's abstract to 15,382 (4,432 of them port buffers). Both are under the ceiling.
 
 
 Floorplan
@@ -373,8 +428,9 @@ under its own core's ports, with the push and pop ports between the deque and th
 engine and ring port sit along the north edge between the ring pins, and the thieves between them
 and the deques. The south edge holds the 528 core port pins (4 x (1 + 1 + 64) for push and the
 same for pop) at 0.096 um pitch on M5 and M3. They span about 51 um of the 83.7 um edge. The ring
-pins sit at the north end of the west edge (``ring_in``) and the east edge (``ring_out``), and the
-distributor, clock and reset pins are on the north edge.
+pins sit at the north end of the west edge (``ring_in`` and ``ring_in_neighbour``, 160 pins, both
+from the stop on that side) and the east edge (``ring_out``), and the distributor, clock and reset
+pins are on the north edge.
 
 An 8 x 8 um keep-out in the northeast corner holds the monitor, which is instantiated in the tile
 netlist and placed fixed there. It obstructs M1 to M6, so the tile grid is interrupted and closed
@@ -475,14 +531,14 @@ and the 34 ps setup uncertainty.
      - 0.62
      - 0.466
      - 0.56 at the fabric port plus about 0.06 for the top's port buffer and wire
-   * - ``ring_in``
+   * - ``ring_in``, ``ring_in_neighbour``
      - 0.35
      - 0.736
-     - eject register clock-to-output and the wire from the stop
+     - clock-to-output of the stop's eject or neighbour eject register and the wire from the stop
    * - ``ring_out``
      - 0.55
      - 0.536
-     - wire to the stop, its slot decision and setup of the ring or eject register
+     - wire to the stop, its slot decision and setup of the ring or neighbour eject register
    * - ``ring_out_taken``
      - 0.55
      - 0.536
@@ -607,14 +663,18 @@ is why M9 is dense across the whole die.
 Protocol models
 ===============
 
-Two Murphi models, run by ``make model``, check the protocols before the RTL relies on them. The
-ring model covers the message level. It checks that a stolen answer always finds its kept slot
+Three Murphi models, run by ``make model``, check the protocols before the RTL relies on them.
+The ring model covers the message level. It checks that a stolen answer always finds its kept slot
 empty, that every wait for a ring slot or an eject register is bounded, that the probe queue never
-holds more than 28 probes, and that a configuration flit never goes round the ring twice. The
-deque model steps one deque with its push merge cycle by cycle. It checks that every descriptor
-leaves exactly once, that the last free entry is kept for the core, and that core and distributor
-alternate when both wait. Their sizes, their results and what they leave out are given in the
-protocol model record.
+holds more than 28 probes with two arrivals a cycle, that a configuration flit never goes round the
+ring twice, and that every tile applies configuration in stream order and never two writes in one
+cycle. The ring slot model runs the stop rules alone with free traffic, every tile sending a flit
+to any other tile in any cycle, so that marks are set at three stops at once. It checks the wait
+bounds of Slot marks in the interface specification, that a marked slot always reaches its holder
+empty, and that every flit leaves the ring at its destination stop. The deque model steps one
+deque with its push merge cycle by cycle. It checks that every descriptor leaves exactly once,
+that the last free entry is kept for the core, and that core and distributor alternate when both
+wait. Their sizes, their results and what they leave out are given in the protocol model record.
 
 
 Targets
@@ -676,11 +736,13 @@ runs that cover the design review findings are named in the Juliet-WSF design re
    * - ``test=latency``
      - one uncontended steal from each adjacent tile, prints ``steal_latency``
    * - ``test=saturation``
-     - seven tiles stealing from one victim, prints ``steal_rate``
+     - seven tiles stealing from one victim, from a cold start and after a warm-up, prints
+       ``steal_rate_cold`` and ``steal_rate``
    * - ``test=workload``
      - the power virus, prints ``push_rate`` and ``pop_rate``
    * - ``test=ring``
-     - eject and slot waits at a hot stop, configuration under load
+     - eject and slot waits at a hot stop, configuration under load, a tile that reaches the
+       ring only through its stop's mark
    * - ``test=kept``
      - kept slot held full with a high threshold, probe queue bound (an overflow shows as a
        probe that never gets an answer)
@@ -700,8 +762,11 @@ runs that cover the design review findings are named in the Juliet-WSF design re
      - the same over the 32 ``core_pop`` ports
    * - ``steal_rate``
      - at least 1.0
-     - stolen descriptors (refusals not counted) sent by the victim per cycle in the saturation
-       window
+     - cycles in which the victim sends a stolen descriptor (refusals not counted), per cycle of
+       the eight windows after the warm-up (see Saturation window)
+   * - ``steal_rate_cold``
+     - none
+     - the same over the first 24 cycles from the first send after a cold start
    * - ``steal_latency``
      - at most 16
      - cycles of an uncontended steal from an adjacent tile, counted as in the interface
@@ -716,7 +781,10 @@ ring's bound of 8/6. Note that a deque takes only one push a cycle, so any distr
 deque during the measuring window costs its core a push. A core may withdraw a push that has not
 completed, and the testbench does so.
 
-The testbench also bounds the waits that the design only promises to end.
+The testbench also bounds the waits that the design only promises to end. An ingress beat can
+wait without end while a core pushes faster than it pops, because its deque stays full and its
+tile's credits with it, so the ingress bound is checked in every run except in the phases that
+drive such traffic, and again from the start of every drain.
 
 .. list-table:: Bounds the testbench checks
    :header-rows: 1
@@ -726,10 +794,34 @@ The testbench also bounds the waits that the design only promises to end.
      - Bound (cycles)
    * - a configuration write, from its beat to the last tile applying it
      - 200
-   * - any inject wait at a stop, and any ingress wait, with a hot victim
+   * - an ingress beat waiting for ``ingress_tready``
+     - 64
+   * - a flit in a tile's ``ring_out`` or in the decoder, waiting for its stop, at every stop
+     - 64
+   * - a flit taken by a stop, until it is on its destination's ring input
      - 64
    * - ``fabric_idle`` rising after the last descriptor is drained
      - 60
+
+The sign-off runs of the testbench see only the fabric's ports, so the ring bounds are checked by
+a monitor that ``make bench`` binds into ``wsf_fabric``. It reads every tile's ``ring_out`` and
+``ring_out_taken`` and every ring input, and the decoder's flit at stop 0. Besides the waits, it
+checks that a waiting ``ring_out`` holds its flit, that ``ring_out_taken`` comes only with a
+flit, that every flit a stop takes reaches its destination (every tile, for a broadcast) exactly
+once, and that no ring input carries reservation bits.
+
+The ring run also checks that a tile whose only way onto the ring is its stop's mark still gets
+work. Tiles 1 to 4 probe tile 7, which holds nothing and refuses one probe a cycle, so the link
+into stop 6 carries a probe for tile 7 in every cycle. Tile 6 does not probe, so no flit leaves the
+ring at stop 6, and tile 5, which probes tile 0, can enter there only through stop 6's mark. Tile 0
+holds full deques with its pops held off and answers only tile 5. A flit waits at most 31 cycles
+for its slot at stops 1 to 7 (interface specification, section Slot marks), so each of tile 5's
+probes enters at stop 6 at most 31 cycles after the one before it, and each of tile 0's answers
+enters at stop 1 at most 31 cycles after the answer before it. Tile 5 always has a probe waiting,
+because a core's next probe is ready about 45 cycles after its last one entered, before the other
+three cores' probes can have used up 3 x 31 cycles. The n-th stolen descriptor after the first
+therefore reaches tile 5 at most (n + 1) x 31 cycles after the first, and at least 300 / 31 - 1 = 8
+arrive in the 300 cycles that follow it. The run asks for 8.
 
 Every run passes on the RTL at commit fc2977e, and ``steal_latency`` is 14 there. The other figures
 are in the run record.
