@@ -2,7 +2,7 @@
 
 MODEL_SOURCE := formal/murphi
 MODEL_BUILD := build/model
-MODEL_RUNS := ring ring-steal deque
+MODEL_RUNS := ring ring-steal slots slots-decoder deque
 MODEL_TIMEOUT := 300
 RUMUR := rumur
 RUMUR_FLAGS := --threads 2 --pack-state off
@@ -12,15 +12,25 @@ MODEL_CFLAGS := -O2 -mcx16
 # Broken rules that must each be caught, as run:FAULT:property
 MODEL_FAULTS := \
 	ring:1:config-round \
-	ring:2:inject-wait \
 	ring:7:config-order \
 	ring:8:decoder-gap \
 	ring:9:atomic \
 	ring:10:exactly-once \
 	ring:11:ring-lap \
-	ring:13:cover-displacement \
+	ring:13:cover-neighbour \
+	ring:14:config-order \
 	ring-steal:3:kept-slot \
 	ring-steal:4:probe-queue \
+	slots:1:mark-return \
+	slots:2:inject-wait \
+	slots:3:ring-lap \
+	slots:4:reservation \
+	slots:5:cover-three-marks \
+	slots:9:cover-marked-fill \
+	slots-decoder:6:inject-wait \
+	slots-decoder:7:mark-return \
+	slots-decoder:8:inject-wait \
+	slots-decoder:10:ring-lap \
 	deque:1:exactly-once \
 	deque:2:race \
 	deque:3:lifo \
@@ -45,12 +55,23 @@ $(MODEL_BUILD)/deque.m: $(MODEL_SOURCE)/deque.m
 	mkdir -p $(MODEL_BUILD)
 	cp $< $@
 
+$(MODEL_BUILD)/slots.m: $(MODEL_SOURCE)/slots.m
+	mkdir -p $(MODEL_BUILD)
+	cp $< $@
+
 # Steal setting: no configuration writes, a second plain descriptor
 $(MODEL_BUILD)/ring-steal.m: $(MODEL_SOURCE)/ring.m
 	mkdir -p $(MODEL_BUILD)
 	sed -e 's/^  WRITES: 2;$$/  WRITES: 0;/' -e 's/^  DESCRIPTORS: 2;$$/  DESCRIPTORS: 3;/' $< > $@
 	grep -q '^  WRITES: 0;' $@
 	grep -q '^  DESCRIPTORS: 3;' $@
+
+# Decoder setting: the decoder loads flits, every tile sends as far as it can
+$(MODEL_BUILD)/slots-decoder.m: $(MODEL_SOURCE)/slots.m
+	mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  DECODER: 0;$$/  DECODER: 1;/' -e 's/^  TRAFFIC: 0;$$/  TRAFFIC: 1;/' $< > $@
+	grep -q '^  DECODER: 1;' $@
+	grep -q '^  TRAFFIC: 1;' $@
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<

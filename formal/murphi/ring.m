@@ -1,15 +1,13 @@
 -- Ring messages between three tiles and their ring stops, cycle by cycle
 --
 -- Scaled: three tiles with one core each, so at most two probes are outstanding against
--- a tile (probe queue of 2 for 28) and the inject queue holds 3. The wait bound is 2
--- cycles instead of 16. At 3 the eject register is never busy long enough for the
--- displacement to matter, and a bound below the loop length (3 stops here, 8 in the
--- fabric) is the harder case for a displaced flit, which the lap check covers.
+-- a tile (probe queue of 2 for 28) and the inject queue holds 3. The wait bound is 2 cycles
+-- instead of 16, and the decoder's hold-back after a broadcast is the loop of 3 cycles.
 -- Left out: the take/steal arbiter and pop port (deque.m, here a pop is a take that
 -- only matters in the race at count 1), the push ports and the
 -- distributor, STEAL_THRESHOLD (a core may probe in any cycle the other rules allow),
--- victim mode and probe enable (rotate mode only), FLOW_TABLE, reset. The stop's eject
--- register and the tile's ring_in register are one stage, and the tile's ring_out
+-- victim mode and probe enable (rotate mode only), FLOW_TABLE, reset. Each of the stop's
+-- eject registers is one stage with the tile's register behind it, and the tile's ring_out
 -- register is the head of its inject queue. Descriptor 0 is plain and starts at tile 0,
 -- descriptor 1 is atomic and starts at tile 1. The decoder sends two tile configuration
 -- writes to one register, numbered 1 and 2.
@@ -17,7 +15,7 @@
 -- descriptor, so make model also runs a steal setting: no configuration writes and a
 -- third descriptor (plain, at tile 2), which a kept-slot overwrite needs.
 -- At three stops no entering flit waits 2 cycles for a slot, so the starvation mark is
--- never set and the slot reservation rules are not exercised.
+-- never set here. The slot model (slots.m) checks the slot and mark rules.
 --
 -- FAULT selects a broken rule for make model-faults (0 is the rule as specified).
 
@@ -51,7 +49,6 @@ type
     holder: Tile;
     descriptor: Descriptor;
     sequence: Sequence;
-    lap: 0..1;
   end;
 
   TileState: record
@@ -71,14 +68,15 @@ var
   tile: array [Tile] of TileState;
   ring: array [Tile] of Flit;
   eject: array [Tile] of Flit;
+  neighbour: array [Tile] of Flit;
   holds_mark: array [Tile] of boolean;
   entry_wait: array [Tile] of Wait;
   config_flit: Flit;
   config_wait: Wait;
-  config_turn: boolean;
+  config_first: boolean;
   config_sent: Sequence;
   config_taken_last: boolean;
-  broadcast_on_ring: boolean;
+  broadcast_flight: 0..TILES;
 
 function upstream(k: Tile): Tile;
 begin
@@ -131,6 +129,7 @@ begin
     end;
     if holds(ring[t], d) then n := n + 1; end;
     if holds(eject[t], d) then n := n + 1; end;
+    if holds(neighbour[t], d) then n := n + 1; end;
   end;
   return n;
 end;
@@ -141,7 +140,7 @@ begin
     for i: 0..INJECT_SLOTS-1 do
       if i < tile[t].inject_fill & holds(tile[t].inject[i], d) then return true; end;
     end;
-    if holds(ring[t], d) | holds(eject[t], d) then return true; end;
+    if holds(ring[t], d) | holds(eject[t], d) | holds(neighbour[t], d) then return true; end;
     if !isundefined(tile[t].kept) & tile[t].kept = d then return true; end;
     if t != home then
       for i: 0..DEQUE_SLOTS-1 do
@@ -152,7 +151,7 @@ begin
   return false;
 end;
 
--- Entering flit for the stop's own tile (needs the eject register)
+-- Entering flit for the stop's own tile (goes to the neighbour eject register)
 function wants_eject(f: Flit; k: Tile): boolean;
 begin
   return f.valid & f.dest = k & !(f.kind = Config & f.broadcast);
@@ -162,6 +161,35 @@ end;
 function for_stop(f: Flit; k: Tile): boolean;
 begin
   return f.valid & ((f.kind = Config & f.broadcast) | f.dest = k);
+end;
+
+function distance(k: Tile; d: Tile): Tile;
+begin
+  return (d + TILES - k) % TILES;
+end;
+
+-- An empty slot without a mark, or one marked by another stop when the flit leaves the
+-- ring no later than the holder. A broadcast leaves only at stop 0, a whole loop on.
+function usable(s: Flit; k: Tile; f: Flit): boolean;
+begin
+  if s.valid then
+    return false;
+  end;
+  if !s.reserved then
+    return true;
+  end;
+  if f.kind = Config & f.broadcast then
+    return false;
+  end;
+  return distance(k, f.dest) >= 1 & distance(k, f.dest) <= distance(k, s.holder);
+end;
+
+-- The decoder offers its flit in every cycle, except a unicast for tile 0 while a
+-- broadcast is still on its way round.
+function config_offered(): boolean;
+begin
+  return config_flit.valid
+       & (config_flit.broadcast | config_flit.dest != 0 | broadcast_flight = 0);
 end;
 
 function next_victim(v: Tile; t: Tile): Tile;
@@ -203,6 +231,7 @@ begin
     tile[t].config_value := 0;
     clear_flit(ring[t]);
     clear_flit(eject[t]);
+    clear_flit(neighbour[t]);
     holds_mark[t] := false;
     entry_wait[t] := 0;
   end;
@@ -216,10 +245,10 @@ begin
   end;
   clear_flit(config_flit);
   config_wait := 0;
-  config_turn := false;
+  config_first := false;
   config_sent := 0;
   config_taken_last := false;
-  broadcast_on_ring := false;
+  broadcast_flight := 0;
 end;
 
 -- config_choice: 0 none, 1..TILES unicast to tile config_choice - 1, TILES + 1 broadcast
@@ -230,34 +259,33 @@ rule "cycle"
   (act0 -> may_act(0)) & (act1 -> may_act(1)) & (act2 -> may_act(2))
   & (probe0 -> may_probe(0)) & (probe1 -> may_probe(1)) & (probe2 -> may_probe(2))
   & (config_choice > 0 -> (!config_flit.valid | FAULT = 8) & config_sent < WRITES)
-  -- A write for tile 0 is held while a broadcast is on the ring, because the broadcast
-  -- reaches tile 0 last and would otherwise apply after the later write.
-  & (config_choice = 1 & FAULT != 7 -> !broadcast_on_ring)
 ==>
 var
   act: array [Tile] of boolean;
   probe: array [Tile] of boolean;
   old_ring: array [Tile] of Flit;
   old_eject: array [Tile] of Flit;
+  old_neighbour: array [Tile] of Flit;
   old_tile: array [Tile] of TileState;
   old_wait: array [Tile] of Wait;
   taken: array [Tile] of boolean;
+  flip: boolean;
   u: Flit;
   t_flit: Flit;
   c_flit: Flit;
   t_valid: boolean;
   c_valid: boolean;
+  t_local: boolean;
+  c_local: boolean;
   to_eject: Flit;
+  to_neighbour: Flit;
   to_ring: Flit;
   t_out: boolean;
   c_out: boolean;
-  u_stays: boolean;
-  t_late: boolean;
-  c_late: boolean;
-  slot_free: boolean;
+  passing: boolean;
   t_slot: boolean;
   c_slot: boolean;
-  pick_config: boolean;
+  wants_mark: boolean;
   config_taken: boolean;
   source: Tile;
   holder: Tile;
@@ -267,22 +295,16 @@ var
   took: boolean;
   stolen: boolean;
   thief: Tile;
-  late_bound: Wait;
 begin
-  late_bound := WAIT_BOUND;
-  if FAULT = 11 then
-    late_bound := WAIT_BOUND - 1;
-  end;
-  if FAULT = 2 then
-    late_bound := WAIT_BOUND + 1;
-  end;
   act[0] := act0; act[1] := act1; act[2] := act2;
   probe[0] := probe0; probe[1] := probe1; probe[2] := probe2;
   old_ring := ring;
   old_eject := eject;
+  old_neighbour := neighbour;
   old_tile := tile;
   old_wait := entry_wait;
   config_taken := false;
+  flip := false;
   c_flit := config_flit;
 
   -- ring stops
@@ -295,80 +317,42 @@ begin
     else
       clear_flit(t_flit);
     end;
-    c_valid := k = 0 & c_flit.valid;
+    c_valid := k = 0 & config_offered();
     t_out := false;
     c_out := false;
-    u_stays := false;
     clear_flit(to_eject);
+    clear_flit(to_neighbour);
 
-    -- eject register
-    t_late := t_valid & wants_eject(t_flit, k) & old_wait[k] >= late_bound;
-    c_late := c_valid & wants_eject(c_flit, k) & config_wait >= late_bound;
+    -- eject register: a unicast for tile k, or a copy of a broadcast. Fault 11 brings back
+    -- the single eject register, which an entering flit for tile k takes from a ring flit
+    -- after waiting, so that the ring flit stays on the ring.
+    to_ring := u;
     if for_stop(u, k) then
-      if (t_late | c_late) & (u.kind != Config | FAULT = 1) then
-        if t_late & c_late then
-          pick_config := config_turn;
-          config_turn := !pick_config;
-        else
-          pick_config := c_late;
-        end;
-        if pick_config then
-          to_eject := c_flit;
-          c_out := true;
-        else
-          to_eject := t_flit;
-          t_out := true;
-        end;
-        u_stays := true;
-        assert FAULT != 13 "cover-displacement: entering flit took the eject register";
-        if u.kind != Config then
-          assert u.lap = 0 "ring-lap: flit displaced twice";
-          u.lap := 1;
-        end;
-      else
-        to_eject := u;
-      end;
-    else
-      if t_valid & wants_eject(t_flit, k) & c_valid & wants_eject(c_flit, k) then
-        pick_config := config_turn;
-        config_turn := !pick_config;
-        if pick_config then
-          to_eject := c_flit;
-          c_out := true;
-        else
-          to_eject := t_flit;
-          t_out := true;
-        end;
-      elsif t_valid & wants_eject(t_flit, k) then
+      if FAULT = 11 & t_valid & wants_eject(t_flit, k) & old_wait[k] >= WAIT_BOUND & u.kind != Config then
         to_eject := t_flit;
         t_out := true;
-      elsif c_valid & wants_eject(c_flit, k) then
+      elsif FAULT = 11 & c_valid & wants_eject(c_flit, k) & config_wait >= WAIT_BOUND & u.kind != Config then
         to_eject := c_flit;
         c_out := true;
+      else
+        to_eject := u;
+        if !(u.kind = Config & u.broadcast) | (k = 0 & FAULT != 1) then
+          to_ring.valid := false;
+        end;
       end;
     end;
     if to_eject.valid then
-      undefine to_eject.lap;
       to_eject.reserved := false;
       undefine to_eject.holder;
     end;
     eject[k] := to_eject;
-
-    -- ring register: what stays of U
-    to_ring := u;
-    if u.valid & !u_stays then
-      if u.kind = Config & u.broadcast then
-        if k = 0 then
-          broadcast_on_ring := false;
-          to_ring.valid := false;
-        end;
-      elsif u.dest = k then
-        to_ring.valid := false;
-      end;
-    end;
-    if u.valid & u.kind = Config & to_ring.valid then
+    if to_ring.valid & u.kind = Config then
       assert !(u.broadcast & k = 0) & !(!u.broadcast & u.dest = k)
         "config-round: configuration flit sent round again";
+    end;
+    if to_ring.valid then
+      assert !(u.kind = Config & u.broadcast & k = 0) & !(!(u.kind = Config & u.broadcast) & u.dest = k)
+        "ring-lap: flit passed its destination stop";
     end;
     if !to_ring.valid then
       if to_ring.reserved then
@@ -381,48 +365,90 @@ begin
       end;
     end;
 
-    -- a mark that is back at its holder is cleared
-    if !to_ring.valid & to_ring.reserved & to_ring.holder = k then
+    -- a mark that is back at its holder is cleared, and its slot is empty
+    if to_ring.reserved & to_ring.holder = k then
+      assert !to_ring.valid "mark-return: marked slot reached its holder full";
       to_ring.reserved := false;
       undefine to_ring.holder;
       holds_mark[k] := false;
     end;
+    passing := to_ring.valid;
 
-    -- slot for entering flits
-    slot_free := !to_ring.valid & !to_ring.reserved;
-    t_slot := t_valid & !t_out & !wants_eject(t_flit, k);
-    c_slot := c_valid & !c_out & !wants_eject(c_flit, k);
-    if slot_free & (t_slot | c_slot) then
-      if t_slot & c_slot then
-        pick_config := config_turn;
-        config_turn := !pick_config;
-      else
-        pick_config := c_slot;
-      end;
-      if pick_config then
-        to_ring := c_flit;
+    -- neighbour eject register: an entering flit for tile k, tile k-1's or the decoder's
+    t_local := t_valid & wants_eject(t_flit, k);
+    c_local := c_valid & wants_eject(c_flit, k);
+    if FAULT = 11 then
+      if t_local & !t_out & !c_out & !to_eject.valid & !(c_local & config_first) then
+        eject[k] := t_flit;
+        t_out := true;
+      elsif c_local & !t_out & !c_out & !to_eject.valid then
+        eject[k] := c_flit;
         c_out := true;
-        if c_flit.broadcast then
-          broadcast_on_ring := true;
-        end;
+      end;
+    elsif t_local & c_local then
+      if config_first then
+        to_neighbour := c_flit;
+        c_out := true;
       else
-        to_ring := t_flit;
+        to_neighbour := t_flit;
         t_out := true;
       end;
-      to_ring.lap := 0;
-      to_ring.reserved := false;
-      undefine to_ring.holder;
+    elsif t_local then
+      to_neighbour := t_flit;
+      t_out := true;
+    elsif c_local then
+      to_neighbour := c_flit;
+      c_out := true;
+    end;
+    neighbour[k] := to_neighbour;
+
+    -- slot for entering flits
+    t_slot := t_valid & !t_local & usable(to_ring, k, t_flit);
+    c_slot := c_valid & !c_local & usable(to_ring, k, c_flit);
+    if t_slot & c_slot then
+      if config_first then
+        t_slot := false;
+      else
+        c_slot := false;
+      end;
+    end;
+    if t_slot | c_slot then
+      if to_ring.reserved then
+        holder := to_ring.holder;
+      end;
+      if t_slot then
+        if to_ring.reserved then
+          to_ring := t_flit;
+          to_ring.reserved := true;
+          to_ring.holder := holder;
+        else
+          to_ring := t_flit;
+        end;
+        t_out := true;
+      else
+        if to_ring.reserved then
+          to_ring := c_flit;
+          to_ring.reserved := true;
+          to_ring.holder := holder;
+        else
+          to_ring := c_flit;
+        end;
+        c_out := true;
+      end;
     end;
 
-    -- starvation mark
-    if ((t_slot & !t_out & old_wait[k] >= WAIT_BOUND)
-        | (c_slot & !c_out & config_wait >= WAIT_BOUND))
-       & !holds_mark[k] then
-      if to_ring.valid & !to_ring.reserved then
-        to_ring.reserved := true;
-        to_ring.holder := k;
-        holds_mark[k] := true;
-      end;
+    -- the priority passes when its holder enters while the other side offers a flit
+    if t_valid & c_valid then
+      flip := (config_first & c_out) | (!config_first & t_out);
+    end;
+
+    -- starvation mark on the next passing flit without a mark
+    wants_mark := (t_valid & !t_local & !t_out & old_wait[k] >= WAIT_BOUND)
+                | (c_valid & !c_local & !c_out & config_wait >= WAIT_BOUND);
+    if wants_mark & !holds_mark[k] & passing & !to_ring.reserved then
+      to_ring.reserved := true;
+      to_ring.holder := k;
+      holds_mark[k] := true;
     end;
     if to_ring.valid then
       strip_payload(to_ring);
@@ -442,13 +468,28 @@ begin
       if c_valid & !c_out then
         assert config_wait < WAIT_CAP "inject-wait: counter overflow";
         config_wait := config_wait + 1;
-      else
+      elsif c_out then
         config_wait := 0;
       end;
     end;
   end;
+  if flip then
+    config_first := !config_first;
+  end;
 
-  -- decoder
+  -- decoder: a unicast for tile 0 waits out a broadcast's loop, because the broadcast
+  -- reaches tile 0 last
+  if config_taken & config_flit.broadcast then
+    broadcast_flight := TILES;
+    if FAULT = 14 then
+      broadcast_flight := TILES - 1;
+    end;
+    if FAULT = 7 then
+      broadcast_flight := 0;
+    end;
+  elsif broadcast_flight > 0 then
+    broadcast_flight := broadcast_flight - 1;
+  end;
   if config_taken then
     assert !config_taken_last "decoder-gap: configuration injected in consecutive cycles";
     clear_flit(config_flit);
@@ -522,8 +563,18 @@ begin
       tile[t].deque_count := tile[t].deque_count + 1;
     end;
 
-    -- ring_in decode
-    arrived := old_eject[t];
+    -- ring_in and ring_in_neighbour decode, ring_in first
+    if old_eject[t].valid & old_neighbour[t].valid then
+      assert FAULT != 13 "cover-neighbour: a ring flit and a neighbour flit reach one tile";
+      assert !(old_eject[t].kind = Config & old_neighbour[t].kind = Config)
+        "config-order: two configuration flits at one tile in one cycle";
+    end;
+    for path: 0..1 do
+    if path = 0 then
+      arrived := old_eject[t];
+    else
+      arrived := old_neighbour[t];
+    end;
     if arrived.valid then
       switch arrived.kind
         case Probe:
@@ -548,9 +599,10 @@ begin
           tile[t].victim := next_victim(old_tile[t].victim, t);
         case Config:
           assert arrived.broadcast | arrived.dest = t "unexpected: configuration at another tile";
-          assert arrived.sequence > old_tile[t].config_value "config-order: write applied out of order";
+          assert arrived.sequence > tile[t].config_value "config-order: write applied out of order";
           tile[t].config_value := arrived.sequence;
       end;
+    end;
     end;
 
     -- inject queue: answer, then probe
@@ -607,6 +659,7 @@ begin
     end;
     if is_probe_for(ring[t], v) then n := n + 1; end;
     if is_probe_for(eject[t], v) then n := n + 1; end;
+    if is_probe_for(neighbour[t], v) then n := n + 1; end;
   end;
   return n;
 end;
