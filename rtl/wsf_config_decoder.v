@@ -2,8 +2,8 @@
 // configuration beats into ring flits for ring stop 0. A FLOW_TABLE write is
 // issued at the edge that takes the beat from the distributor, and beats for
 // targets 9 to 14 are dropped there. One tile flit is held at a time and offered
-// only in every other cycle, so two configuration flits never enter in
-// consecutive cycles.
+// in every cycle until it is taken. The next beat is accepted only in the cycle
+// after a take, so two configuration flits never enter in consecutive cycles.
 module wsf_config_decoder (
   input  wire        clk,
   input  wire        reset,
@@ -18,7 +18,6 @@ module wsf_config_decoder (
 );
 
   reg        held;
-  reg        offered;
   reg [2:0]  flit_target;
   reg        flit_broadcast;
   reg [7:0]  flit_address;
@@ -39,11 +38,12 @@ module wsf_config_decoder (
 
   // Offer rule
   // Tile 0 takes its broadcast copy when the flit returns to stop 0, eight
-  // cycles after it entered, while a unicast for tile 0 enters the eject
-  // register directly. That unicast waits out the broadcast's loop to keep tile 0
-  // in stream order. A broadcast carries destination 0, and source and core are 0.
+  // cycles after it entered, while a unicast for tile 0 enters stop 0's
+  // neighbour eject register directly. That unicast waits out the broadcast's
+  // loop to keep tile 0 in stream order. A broadcast carries destination 0, and
+  // source and core are 0.
   wire for_tile_zero = ~flit_broadcast & (flit_target == 3'd0);
-  wire offer = held & ~offered & ~(for_tile_zero & (broadcast_flight != 4'd0));
+  wire offer = held & ~(for_tile_zero & (broadcast_flight != 4'd0));
 
   // Flit register
   always @(posedge clk) begin
@@ -58,11 +58,9 @@ module wsf_config_decoder (
   always @(posedge clk) begin
     if (reset) begin
       held <= 1'b0;
-      offered <= 1'b0;
       broadcast_flight <= 4'd0;
     end else begin
       held <= accept_flit | (held & ~config_taken);
-      offered <= offer;
       if (config_taken & flit_broadcast)
         broadcast_flight <= 4'd8;
       else if (broadcast_flight != 4'd0)

@@ -1,8 +1,9 @@
 // Fabric top: eight tiles on a unidirectional ring of eight stops, with the
 // ingress distributor, configuration decoder, idle detector and reset pipeline.
-// Stop k ejects to tile k and takes ring_out of tile k-1, and stop 0 also takes
-// the decoder's flits. Core ports pass straight to the tile pins, and every other
-// fabric port is registered here.
+// Stop k ejects to tile k, through its eject register for flits that came round
+// the ring and its neighbour eject register for those of tile k-1, and takes
+// ring_out of tile k-1. Stop 0 also takes the decoder's flits. Core ports pass
+// straight to the tile pins, and every other fabric port is registered here.
 module wsf_fabric (
   input  wire          clk,
   input  wire          rst_n,
@@ -51,6 +52,7 @@ module wsf_fabric (
   // Ring and tile nets
   wire [79:0] ring_flit [0:7];
   wire [79:0] ring_in [0:7];
+  wire [79:0] ring_in_neighbour [0:7];
   wire [79:0] ring_out [0:7];
   wire [7:0]  ring_out_taken;
   wire [7:0]  stop_busy;
@@ -70,203 +72,211 @@ module wsf_fabric (
 
   // Tiles
   wsf_tile u_tile0 (
-    .clk             (clk),
-    .rst_n           (row_lower),
-    .scan_en         (scan_en),
-    .tile_id         (3'd0),
-    .core_push_valid (core_push_valid[3:0]),
-    .core_push_ready (core_push_ready[3:0]),
-    .core_push_data  (core_push_data[255:0]),
-    .core_pop_valid  (core_pop_valid[3:0]),
-    .core_pop_ready  (core_pop_ready[3:0]),
-    .core_pop_data   (core_pop_data[255:0]),
-    .ring_in         (ring_in[0]),
-    .ring_out        (ring_out[0]),
-    .ring_out_taken  (ring_out_taken[0]),
-    .dist_valid      (dist_valid[0]),
-    .dist_core       (dist_core),
-    .dist_data       (dist_data),
-    .dist_credit     (dist_credit[0]),
-    .tile_idle       (tile_idle[0]),
-    .monitor_alarm   (tile_alarm[0]),
-    .monitor_code    (tile_code[7:0]),
-    .scan_in         (scan_in[3:0]),
-    .scan_out        (scan_out[3:0])
+    .clk               (clk),
+    .rst_n             (row_lower),
+    .scan_en           (scan_en),
+    .tile_id           (3'd0),
+    .core_push_valid   (core_push_valid[3:0]),
+    .core_push_ready   (core_push_ready[3:0]),
+    .core_push_data    (core_push_data[255:0]),
+    .core_pop_valid    (core_pop_valid[3:0]),
+    .core_pop_ready    (core_pop_ready[3:0]),
+    .core_pop_data     (core_pop_data[255:0]),
+    .ring_in           (ring_in[0]),
+    .ring_in_neighbour (ring_in_neighbour[0]),
+    .ring_out          (ring_out[0]),
+    .ring_out_taken    (ring_out_taken[0]),
+    .dist_valid        (dist_valid[0]),
+    .dist_core         (dist_core),
+    .dist_data         (dist_data),
+    .dist_credit       (dist_credit[0]),
+    .tile_idle         (tile_idle[0]),
+    .monitor_alarm     (tile_alarm[0]),
+    .monitor_code      (tile_code[7:0]),
+    .scan_in           (scan_in[3:0]),
+    .scan_out          (scan_out[3:0])
   );
 
   wsf_tile u_tile1 (
-    .clk             (clk),
-    .rst_n           (row_lower),
-    .scan_en         (scan_en),
-    .tile_id         (3'd1),
-    .core_push_valid (core_push_valid[7:4]),
-    .core_push_ready (core_push_ready[7:4]),
-    .core_push_data  (core_push_data[511:256]),
-    .core_pop_valid  (core_pop_valid[7:4]),
-    .core_pop_ready  (core_pop_ready[7:4]),
-    .core_pop_data   (core_pop_data[511:256]),
-    .ring_in         (ring_in[1]),
-    .ring_out        (ring_out[1]),
-    .ring_out_taken  (ring_out_taken[1]),
-    .dist_valid      (dist_valid[1]),
-    .dist_core       (dist_core),
-    .dist_data       (dist_data),
-    .dist_credit     (dist_credit[1]),
-    .tile_idle       (tile_idle[1]),
-    .monitor_alarm   (tile_alarm[1]),
-    .monitor_code    (tile_code[15:8]),
-    .scan_in         (scan_in[7:4]),
-    .scan_out        (scan_out[7:4])
+    .clk               (clk),
+    .rst_n             (row_lower),
+    .scan_en           (scan_en),
+    .tile_id           (3'd1),
+    .core_push_valid   (core_push_valid[7:4]),
+    .core_push_ready   (core_push_ready[7:4]),
+    .core_push_data    (core_push_data[511:256]),
+    .core_pop_valid    (core_pop_valid[7:4]),
+    .core_pop_ready    (core_pop_ready[7:4]),
+    .core_pop_data     (core_pop_data[511:256]),
+    .ring_in           (ring_in[1]),
+    .ring_in_neighbour (ring_in_neighbour[1]),
+    .ring_out          (ring_out[1]),
+    .ring_out_taken    (ring_out_taken[1]),
+    .dist_valid        (dist_valid[1]),
+    .dist_core         (dist_core),
+    .dist_data         (dist_data),
+    .dist_credit       (dist_credit[1]),
+    .tile_idle         (tile_idle[1]),
+    .monitor_alarm     (tile_alarm[1]),
+    .monitor_code      (tile_code[15:8]),
+    .scan_in           (scan_in[7:4]),
+    .scan_out          (scan_out[7:4])
   );
 
   wsf_tile u_tile2 (
-    .clk             (clk),
-    .rst_n           (row_lower),
-    .scan_en         (scan_en),
-    .tile_id         (3'd2),
-    .core_push_valid (core_push_valid[11:8]),
-    .core_push_ready (core_push_ready[11:8]),
-    .core_push_data  (core_push_data[767:512]),
-    .core_pop_valid  (core_pop_valid[11:8]),
-    .core_pop_ready  (core_pop_ready[11:8]),
-    .core_pop_data   (core_pop_data[767:512]),
-    .ring_in         (ring_in[2]),
-    .ring_out        (ring_out[2]),
-    .ring_out_taken  (ring_out_taken[2]),
-    .dist_valid      (dist_valid[2]),
-    .dist_core       (dist_core),
-    .dist_data       (dist_data),
-    .dist_credit     (dist_credit[2]),
-    .tile_idle       (tile_idle[2]),
-    .monitor_alarm   (tile_alarm[2]),
-    .monitor_code    (tile_code[23:16]),
-    .scan_in         (scan_in[11:8]),
-    .scan_out        (scan_out[11:8])
+    .clk               (clk),
+    .rst_n             (row_lower),
+    .scan_en           (scan_en),
+    .tile_id           (3'd2),
+    .core_push_valid   (core_push_valid[11:8]),
+    .core_push_ready   (core_push_ready[11:8]),
+    .core_push_data    (core_push_data[767:512]),
+    .core_pop_valid    (core_pop_valid[11:8]),
+    .core_pop_ready    (core_pop_ready[11:8]),
+    .core_pop_data     (core_pop_data[767:512]),
+    .ring_in           (ring_in[2]),
+    .ring_in_neighbour (ring_in_neighbour[2]),
+    .ring_out          (ring_out[2]),
+    .ring_out_taken    (ring_out_taken[2]),
+    .dist_valid        (dist_valid[2]),
+    .dist_core         (dist_core),
+    .dist_data         (dist_data),
+    .dist_credit       (dist_credit[2]),
+    .tile_idle         (tile_idle[2]),
+    .monitor_alarm     (tile_alarm[2]),
+    .monitor_code      (tile_code[23:16]),
+    .scan_in           (scan_in[11:8]),
+    .scan_out          (scan_out[11:8])
   );
 
   wsf_tile u_tile3 (
-    .clk             (clk),
-    .rst_n           (row_lower),
-    .scan_en         (scan_en),
-    .tile_id         (3'd3),
-    .core_push_valid (core_push_valid[15:12]),
-    .core_push_ready (core_push_ready[15:12]),
-    .core_push_data  (core_push_data[1023:768]),
-    .core_pop_valid  (core_pop_valid[15:12]),
-    .core_pop_ready  (core_pop_ready[15:12]),
-    .core_pop_data   (core_pop_data[1023:768]),
-    .ring_in         (ring_in[3]),
-    .ring_out        (ring_out[3]),
-    .ring_out_taken  (ring_out_taken[3]),
-    .dist_valid      (dist_valid[3]),
-    .dist_core       (dist_core),
-    .dist_data       (dist_data),
-    .dist_credit     (dist_credit[3]),
-    .tile_idle       (tile_idle[3]),
-    .monitor_alarm   (tile_alarm[3]),
-    .monitor_code    (tile_code[31:24]),
-    .scan_in         (scan_in[15:12]),
-    .scan_out        (scan_out[15:12])
+    .clk               (clk),
+    .rst_n             (row_lower),
+    .scan_en           (scan_en),
+    .tile_id           (3'd3),
+    .core_push_valid   (core_push_valid[15:12]),
+    .core_push_ready   (core_push_ready[15:12]),
+    .core_push_data    (core_push_data[1023:768]),
+    .core_pop_valid    (core_pop_valid[15:12]),
+    .core_pop_ready    (core_pop_ready[15:12]),
+    .core_pop_data     (core_pop_data[1023:768]),
+    .ring_in           (ring_in[3]),
+    .ring_in_neighbour (ring_in_neighbour[3]),
+    .ring_out          (ring_out[3]),
+    .ring_out_taken    (ring_out_taken[3]),
+    .dist_valid        (dist_valid[3]),
+    .dist_core         (dist_core),
+    .dist_data         (dist_data),
+    .dist_credit       (dist_credit[3]),
+    .tile_idle         (tile_idle[3]),
+    .monitor_alarm     (tile_alarm[3]),
+    .monitor_code      (tile_code[31:24]),
+    .scan_in           (scan_in[15:12]),
+    .scan_out          (scan_out[15:12])
   );
 
   wsf_tile u_tile4 (
-    .clk             (clk),
-    .rst_n           (row_upper),
-    .scan_en         (scan_en),
-    .tile_id         (3'd4),
-    .core_push_valid (core_push_valid[19:16]),
-    .core_push_ready (core_push_ready[19:16]),
-    .core_push_data  (core_push_data[1279:1024]),
-    .core_pop_valid  (core_pop_valid[19:16]),
-    .core_pop_ready  (core_pop_ready[19:16]),
-    .core_pop_data   (core_pop_data[1279:1024]),
-    .ring_in         (ring_in[4]),
-    .ring_out        (ring_out[4]),
-    .ring_out_taken  (ring_out_taken[4]),
-    .dist_valid      (dist_valid[4]),
-    .dist_core       (dist_core),
-    .dist_data       (dist_data),
-    .dist_credit     (dist_credit[4]),
-    .tile_idle       (tile_idle[4]),
-    .monitor_alarm   (tile_alarm[4]),
-    .monitor_code    (tile_code[39:32]),
-    .scan_in         (scan_in[19:16]),
-    .scan_out        (scan_out[19:16])
+    .clk               (clk),
+    .rst_n             (row_upper),
+    .scan_en           (scan_en),
+    .tile_id           (3'd4),
+    .core_push_valid   (core_push_valid[19:16]),
+    .core_push_ready   (core_push_ready[19:16]),
+    .core_push_data    (core_push_data[1279:1024]),
+    .core_pop_valid    (core_pop_valid[19:16]),
+    .core_pop_ready    (core_pop_ready[19:16]),
+    .core_pop_data     (core_pop_data[1279:1024]),
+    .ring_in           (ring_in[4]),
+    .ring_in_neighbour (ring_in_neighbour[4]),
+    .ring_out          (ring_out[4]),
+    .ring_out_taken    (ring_out_taken[4]),
+    .dist_valid        (dist_valid[4]),
+    .dist_core         (dist_core),
+    .dist_data         (dist_data),
+    .dist_credit       (dist_credit[4]),
+    .tile_idle         (tile_idle[4]),
+    .monitor_alarm     (tile_alarm[4]),
+    .monitor_code      (tile_code[39:32]),
+    .scan_in           (scan_in[19:16]),
+    .scan_out          (scan_out[19:16])
   );
 
   wsf_tile u_tile5 (
-    .clk             (clk),
-    .rst_n           (row_upper),
-    .scan_en         (scan_en),
-    .tile_id         (3'd5),
-    .core_push_valid (core_push_valid[23:20]),
-    .core_push_ready (core_push_ready[23:20]),
-    .core_push_data  (core_push_data[1535:1280]),
-    .core_pop_valid  (core_pop_valid[23:20]),
-    .core_pop_ready  (core_pop_ready[23:20]),
-    .core_pop_data   (core_pop_data[1535:1280]),
-    .ring_in         (ring_in[5]),
-    .ring_out        (ring_out[5]),
-    .ring_out_taken  (ring_out_taken[5]),
-    .dist_valid      (dist_valid[5]),
-    .dist_core       (dist_core),
-    .dist_data       (dist_data),
-    .dist_credit     (dist_credit[5]),
-    .tile_idle       (tile_idle[5]),
-    .monitor_alarm   (tile_alarm[5]),
-    .monitor_code    (tile_code[47:40]),
-    .scan_in         (scan_in[23:20]),
-    .scan_out        (scan_out[23:20])
+    .clk               (clk),
+    .rst_n             (row_upper),
+    .scan_en           (scan_en),
+    .tile_id           (3'd5),
+    .core_push_valid   (core_push_valid[23:20]),
+    .core_push_ready   (core_push_ready[23:20]),
+    .core_push_data    (core_push_data[1535:1280]),
+    .core_pop_valid    (core_pop_valid[23:20]),
+    .core_pop_ready    (core_pop_ready[23:20]),
+    .core_pop_data     (core_pop_data[1535:1280]),
+    .ring_in           (ring_in[5]),
+    .ring_in_neighbour (ring_in_neighbour[5]),
+    .ring_out          (ring_out[5]),
+    .ring_out_taken    (ring_out_taken[5]),
+    .dist_valid        (dist_valid[5]),
+    .dist_core         (dist_core),
+    .dist_data         (dist_data),
+    .dist_credit       (dist_credit[5]),
+    .tile_idle         (tile_idle[5]),
+    .monitor_alarm     (tile_alarm[5]),
+    .monitor_code      (tile_code[47:40]),
+    .scan_in           (scan_in[23:20]),
+    .scan_out          (scan_out[23:20])
   );
 
   wsf_tile u_tile6 (
-    .clk             (clk),
-    .rst_n           (row_upper),
-    .scan_en         (scan_en),
-    .tile_id         (3'd6),
-    .core_push_valid (core_push_valid[27:24]),
-    .core_push_ready (core_push_ready[27:24]),
-    .core_push_data  (core_push_data[1791:1536]),
-    .core_pop_valid  (core_pop_valid[27:24]),
-    .core_pop_ready  (core_pop_ready[27:24]),
-    .core_pop_data   (core_pop_data[1791:1536]),
-    .ring_in         (ring_in[6]),
-    .ring_out        (ring_out[6]),
-    .ring_out_taken  (ring_out_taken[6]),
-    .dist_valid      (dist_valid[6]),
-    .dist_core       (dist_core),
-    .dist_data       (dist_data),
-    .dist_credit     (dist_credit[6]),
-    .tile_idle       (tile_idle[6]),
-    .monitor_alarm   (tile_alarm[6]),
-    .monitor_code    (tile_code[55:48]),
-    .scan_in         (scan_in[27:24]),
-    .scan_out        (scan_out[27:24])
+    .clk               (clk),
+    .rst_n             (row_upper),
+    .scan_en           (scan_en),
+    .tile_id           (3'd6),
+    .core_push_valid   (core_push_valid[27:24]),
+    .core_push_ready   (core_push_ready[27:24]),
+    .core_push_data    (core_push_data[1791:1536]),
+    .core_pop_valid    (core_pop_valid[27:24]),
+    .core_pop_ready    (core_pop_ready[27:24]),
+    .core_pop_data     (core_pop_data[1791:1536]),
+    .ring_in           (ring_in[6]),
+    .ring_in_neighbour (ring_in_neighbour[6]),
+    .ring_out          (ring_out[6]),
+    .ring_out_taken    (ring_out_taken[6]),
+    .dist_valid        (dist_valid[6]),
+    .dist_core         (dist_core),
+    .dist_data         (dist_data),
+    .dist_credit       (dist_credit[6]),
+    .tile_idle         (tile_idle[6]),
+    .monitor_alarm     (tile_alarm[6]),
+    .monitor_code      (tile_code[55:48]),
+    .scan_in           (scan_in[27:24]),
+    .scan_out          (scan_out[27:24])
   );
 
   wsf_tile u_tile7 (
-    .clk             (clk),
-    .rst_n           (row_upper),
-    .scan_en         (scan_en),
-    .tile_id         (3'd7),
-    .core_push_valid (core_push_valid[31:28]),
-    .core_push_ready (core_push_ready[31:28]),
-    .core_push_data  (core_push_data[2047:1792]),
-    .core_pop_valid  (core_pop_valid[31:28]),
-    .core_pop_ready  (core_pop_ready[31:28]),
-    .core_pop_data   (core_pop_data[2047:1792]),
-    .ring_in         (ring_in[7]),
-    .ring_out        (ring_out[7]),
-    .ring_out_taken  (ring_out_taken[7]),
-    .dist_valid      (dist_valid[7]),
-    .dist_core       (dist_core),
-    .dist_data       (dist_data),
-    .dist_credit     (dist_credit[7]),
-    .tile_idle       (tile_idle[7]),
-    .monitor_alarm   (tile_alarm[7]),
-    .monitor_code    (tile_code[63:56]),
-    .scan_in         (scan_in[31:28]),
-    .scan_out        (scan_out[31:28])
+    .clk               (clk),
+    .rst_n             (row_upper),
+    .scan_en           (scan_en),
+    .tile_id           (3'd7),
+    .core_push_valid   (core_push_valid[31:28]),
+    .core_push_ready   (core_push_ready[31:28]),
+    .core_push_data    (core_push_data[2047:1792]),
+    .core_pop_valid    (core_pop_valid[31:28]),
+    .core_pop_ready    (core_pop_ready[31:28]),
+    .core_pop_data     (core_pop_data[2047:1792]),
+    .ring_in           (ring_in[7]),
+    .ring_in_neighbour (ring_in_neighbour[7]),
+    .ring_out          (ring_out[7]),
+    .ring_out_taken    (ring_out_taken[7]),
+    .dist_valid        (dist_valid[7]),
+    .dist_core         (dist_core),
+    .dist_data         (dist_data),
+    .dist_credit       (dist_credit[7]),
+    .tile_idle         (tile_idle[7]),
+    .monitor_alarm     (tile_alarm[7]),
+    .monitor_code      (tile_code[63:56]),
+    .scan_in           (scan_in[31:28]),
+    .scan_out          (scan_out[31:28])
   );
 
   // Ring stops
@@ -282,6 +292,7 @@ module wsf_fabric (
     .config_taken     (config_taken),
     .ring_flit        (ring_flit[0]),
     .eject_flit       (ring_in[0]),
+    .neighbour_flit   (ring_in_neighbour[0]),
     .holds_descriptor (stop_busy[0])
   );
 
@@ -297,6 +308,7 @@ module wsf_fabric (
     .config_taken     (unused_config_taken[0]),
     .ring_flit        (ring_flit[1]),
     .eject_flit       (ring_in[1]),
+    .neighbour_flit   (ring_in_neighbour[1]),
     .holds_descriptor (stop_busy[1])
   );
 
@@ -312,6 +324,7 @@ module wsf_fabric (
     .config_taken     (unused_config_taken[1]),
     .ring_flit        (ring_flit[2]),
     .eject_flit       (ring_in[2]),
+    .neighbour_flit   (ring_in_neighbour[2]),
     .holds_descriptor (stop_busy[2])
   );
 
@@ -327,6 +340,7 @@ module wsf_fabric (
     .config_taken     (unused_config_taken[2]),
     .ring_flit        (ring_flit[3]),
     .eject_flit       (ring_in[3]),
+    .neighbour_flit   (ring_in_neighbour[3]),
     .holds_descriptor (stop_busy[3])
   );
 
@@ -342,6 +356,7 @@ module wsf_fabric (
     .config_taken     (unused_config_taken[3]),
     .ring_flit        (ring_flit[4]),
     .eject_flit       (ring_in[4]),
+    .neighbour_flit   (ring_in_neighbour[4]),
     .holds_descriptor (stop_busy[4])
   );
 
@@ -357,6 +372,7 @@ module wsf_fabric (
     .config_taken     (unused_config_taken[4]),
     .ring_flit        (ring_flit[5]),
     .eject_flit       (ring_in[5]),
+    .neighbour_flit   (ring_in_neighbour[5]),
     .holds_descriptor (stop_busy[5])
   );
 
@@ -372,6 +388,7 @@ module wsf_fabric (
     .config_taken     (unused_config_taken[5]),
     .ring_flit        (ring_flit[6]),
     .eject_flit       (ring_in[6]),
+    .neighbour_flit   (ring_in_neighbour[6]),
     .holds_descriptor (stop_busy[6])
   );
 
@@ -387,6 +404,7 @@ module wsf_fabric (
     .config_taken     (unused_config_taken[6]),
     .ring_flit        (ring_flit[7]),
     .eject_flit       (ring_in[7]),
+    .neighbour_flit   (ring_in_neighbour[7]),
     .holds_descriptor (stop_busy[7])
   );
 

@@ -1,34 +1,40 @@
-// Ring interface of the tile. The ring_in register takes the stop's eject
-// register every cycle and its flit is decoded to the steal engine, the thieves
-// or the configuration registers. Answers and probes share the ring_out
-// register, alternating when both wait. An answer that cannot leave at once
-// waits in a two-entry inject queue, which stops the steal engine when full.
+// Ring interface of the tile. Two input registers take the stop's eject and
+// neighbour eject registers every cycle, and both flits are decoded to the steal
+// engine, the thieves or the configuration registers. Two answers that arrive
+// together are for different cores, so each core takes its stolen descriptor from
+// the input that names it. Answers and probes share the ring_out register,
+// alternating when both wait. An answer that cannot leave at once waits in a
+// two-entry inject queue, which stops the steal engine when full.
 module wsf_ring_port (
-  input  wire        clk,
-  input  wire        reset,
-  input  wire [2:0]  tile_id,
-  input  wire [79:0] ring_in,
-  output wire [79:0] ring_out,
-  input  wire        ring_out_taken,
-  output wire        probe_valid,
-  output wire [2:0]  probe_tile,
-  output wire [1:0]  probe_core,
-  output wire [3:0]  stolen_valid,
-  output wire [3:0]  refusal,
-  output wire [63:0] stolen_data,
-  output wire        config_valid,
-  output wire [7:0]  config_address,
-  output wire [4:0]  config_data,
-  input  wire        answer_valid,
-  input  wire        answer_stolen,
-  input  wire [2:0]  answer_tile,
-  input  wire [1:0]  answer_core,
-  input  wire [63:0] answer_data,
-  output wire        answer_room,
-  input  wire [3:0]  probe_request,
-  input  wire [11:0] probe_victim,
-  output wire [3:0]  probe_sent,
-  output wire        holds_descriptor
+  input  wire         clk,
+  input  wire         reset,
+  input  wire [2:0]   tile_id,
+  input  wire [79:0]  ring_in,
+  input  wire [79:0]  ring_in_neighbour,
+  output wire [79:0]  ring_out,
+  input  wire         ring_out_taken,
+  output wire         probe_valid,
+  output wire [2:0]   probe_tile,
+  output wire [1:0]   probe_core,
+  output wire         neighbour_probe_valid,
+  output wire [2:0]   neighbour_probe_tile,
+  output wire [1:0]   neighbour_probe_core,
+  output wire [3:0]   stolen_valid,
+  output wire [3:0]   refusal,
+  output wire [255:0] stolen_data,
+  output wire         config_valid,
+  output wire [7:0]   config_address,
+  output wire [4:0]   config_data,
+  input  wire         answer_valid,
+  input  wire         answer_stolen,
+  input  wire [2:0]   answer_tile,
+  input  wire [1:0]   answer_core,
+  input  wire [63:0]  answer_data,
+  output wire         answer_room,
+  input  wire [3:0]   probe_request,
+  input  wire [11:0]  probe_victim,
+  output wire [3:0]   probe_sent,
+  output wire         holds_descriptor
 );
 
   localparam KIND_PROBE = 2'd0;
@@ -36,21 +42,29 @@ module wsf_ring_port (
   localparam KIND_REFUSAL = 2'd2;
   localparam KIND_CONFIG = 2'd3;
 
-  // Ring input register
+  // Ring input registers
   // Routing and slot reservation fields are the stops' own, so they are not kept.
   reg        in_valid;
   reg [1:0]  in_kind;
   reg [2:0]  in_source;
   reg [1:0]  in_core;
   reg [63:0] in_payload;
+  reg        neighbour_valid;
+  reg [1:0]  neighbour_kind;
+  reg [2:0]  neighbour_source;
+  reg [1:0]  neighbour_core;
+  reg [63:0] neighbour_payload;
 
-  wire unused_ring_fields = &{1'b0, ring_in[76:74], ring_in[68:64]};
+  wire unused_ring_fields = &{1'b0, ring_in[76:74], ring_in[68:64], ring_in_neighbour[76:74], ring_in_neighbour[68:64]};
 
   always @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       in_valid <= 1'b0;
-    else
+      neighbour_valid <= 1'b0;
+    end else begin
       in_valid <= ring_in[79];
+      neighbour_valid <= ring_in_neighbour[79];
+    end
   end
 
   always @(posedge clk) begin
@@ -58,22 +72,44 @@ module wsf_ring_port (
     in_source <= ring_in[73:71];
     in_core <= ring_in[70:69];
     in_payload <= ring_in[63:0];
+    neighbour_kind <= ring_in_neighbour[78:77];
+    neighbour_source <= ring_in_neighbour[73:71];
+    neighbour_core <= ring_in_neighbour[70:69];
+    neighbour_payload <= ring_in_neighbour[63:0];
   end
 
   // Decode
-  wire [3:0] core_select = 4'd1 << in_core;
+  wire [3:0] in_select = 4'd1 << in_core;
+  wire [3:0] neighbour_select = 4'd1 << neighbour_core;
   wire in_stolen = in_valid & (in_kind == KIND_STOLEN);
   wire in_refusal = in_valid & (in_kind == KIND_REFUSAL);
+  wire in_config = in_valid & (in_kind == KIND_CONFIG);
+  wire neighbour_stolen = neighbour_valid & (neighbour_kind == KIND_STOLEN);
+  wire neighbour_refusal = neighbour_valid & (neighbour_kind == KIND_REFUSAL);
+  wire neighbour_config = neighbour_valid & (neighbour_kind == KIND_CONFIG);
+  wire [3:0] neighbour_stolen_core = {4{neighbour_stolen}} & neighbour_select;
 
   assign probe_valid = in_valid & (in_kind == KIND_PROBE);
   assign probe_tile = in_source;
   assign probe_core = in_core;
-  assign stolen_valid = {4{in_stolen}} & core_select;
-  assign refusal = {4{in_refusal}} & core_select;
-  assign stolen_data = in_payload;
-  assign config_valid = in_valid & (in_kind == KIND_CONFIG);
-  assign config_address = in_payload[59:52];
-  assign config_data = in_payload[4:0];
+  assign neighbour_probe_valid = neighbour_valid & (neighbour_kind == KIND_PROBE);
+  assign neighbour_probe_tile = neighbour_source;
+  assign neighbour_probe_core = neighbour_core;
+  assign stolen_valid = ({4{in_stolen}} & in_select) | neighbour_stolen_core;
+  assign refusal = ({4{in_refusal}} & in_select) | ({4{neighbour_refusal}} & neighbour_select);
+
+  genvar core;
+  generate
+    for (core = 0; core < 4; core = core + 1) begin : stolen_lane
+      assign stolen_data[core*64 +: 64] = neighbour_stolen_core[core] ? neighbour_payload : in_payload;
+    end
+  endgenerate
+
+  // Only tile 0 gets configuration on the neighbour input, never in the same
+  // cycle as one on ring_in, so the two share one write.
+  assign config_valid = in_config | neighbour_config;
+  assign config_address = neighbour_config ? neighbour_payload[59:52] : in_payload[59:52];
+  assign config_data = neighbour_config ? neighbour_payload[4:0] : in_payload[4:0];
 
   // Inject queue of answers: stolen flag, thief tile, thief core, descriptor
   reg [1:0]  queue_count;
@@ -208,6 +244,6 @@ module wsf_ring_port (
   wire queue_second_stolen = (queue_count == 2'd2) & queue_second[69];
   wire out_stolen = out_valid & (out_kind == KIND_STOLEN);
 
-  assign holds_descriptor = in_stolen | queue_first_stolen | queue_second_stolen | out_stolen;
+  assign holds_descriptor = in_stolen | neighbour_stolen | queue_first_stolen | queue_second_stolen | out_stolen;
 
 endmodule

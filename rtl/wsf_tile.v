@@ -16,6 +16,7 @@ module wsf_tile #(
   input  wire [3:0]   core_pop_ready,
   output wire [255:0] core_pop_data,
   input  wire [79:0]  ring_in,
+  input  wire [79:0]  ring_in_neighbour,
   output wire [79:0]  ring_out,
   input  wire         ring_out_taken,
   input  wire         dist_valid,
@@ -98,9 +99,12 @@ module wsf_tile #(
   wire         probe_valid;
   wire [2:0]   probe_tile;
   wire [1:0]   probe_core;
+  wire         neighbour_probe_valid;
+  wire [2:0]   neighbour_probe_tile;
+  wire [1:0]   neighbour_probe_core;
   wire [3:0]   stolen_valid;
   wire [3:0]   refusal;
-  wire [63:0]  stolen_data;
+  wire [255:0] stolen_data;
   wire         answer_valid;
   wire         answer_stolen;
   wire [2:0]   answer_tile;
@@ -120,50 +124,57 @@ module wsf_tile #(
   wire [255:0] steal_data;
 
   wsf_ring_port u_ring_port (
-    .clk              (clk),
-    .reset            (reset_logic),
-    .tile_id          (tile_number),
-    .ring_in          (ring_in),
-    .ring_out         (ring_out),
-    .ring_out_taken   (ring_out_taken),
-    .probe_valid      (probe_valid),
-    .probe_tile       (probe_tile),
-    .probe_core       (probe_core),
-    .stolen_valid     (stolen_valid),
-    .refusal          (refusal),
-    .stolen_data      (stolen_data),
-    .config_valid     (config_valid),
-    .config_address   (config_address),
-    .config_data      (config_data),
-    .answer_valid     (answer_valid),
-    .answer_stolen    (answer_stolen),
-    .answer_tile      (answer_tile),
-    .answer_core      (answer_core),
-    .answer_data      (answer_data),
-    .answer_room      (answer_room),
-    .probe_request    (probe_request),
-    .probe_victim     (probe_victim),
-    .probe_sent       (probe_sent),
-    .holds_descriptor (ring_holds)
+    .clk                   (clk),
+    .reset                 (reset_logic),
+    .tile_id               (tile_number),
+    .ring_in               (ring_in),
+    .ring_in_neighbour     (ring_in_neighbour),
+    .ring_out              (ring_out),
+    .ring_out_taken        (ring_out_taken),
+    .probe_valid           (probe_valid),
+    .probe_tile            (probe_tile),
+    .probe_core            (probe_core),
+    .neighbour_probe_valid (neighbour_probe_valid),
+    .neighbour_probe_tile  (neighbour_probe_tile),
+    .neighbour_probe_core  (neighbour_probe_core),
+    .stolen_valid          (stolen_valid),
+    .refusal               (refusal),
+    .stolen_data           (stolen_data),
+    .config_valid          (config_valid),
+    .config_address        (config_address),
+    .config_data           (config_data),
+    .answer_valid          (answer_valid),
+    .answer_stolen         (answer_stolen),
+    .answer_tile           (answer_tile),
+    .answer_core           (answer_core),
+    .answer_data           (answer_data),
+    .answer_room           (answer_room),
+    .probe_request         (probe_request),
+    .probe_victim          (probe_victim),
+    .probe_sent            (probe_sent),
+    .holds_descriptor      (ring_holds)
   );
 
   wsf_steal_engine u_steal_engine (
-    .clk           (clk),
-    .reset         (reset_logic),
-    .probe_valid   (probe_valid),
-    .probe_tile    (probe_tile),
-    .probe_core    (probe_core),
-    .answer_room   (answer_room),
-    .deque_empty   (deque_empty),
-    .tail_atomic   (tail_atomic),
-    .steal_request (steal_request),
-    .steal_grant   (steal_grant),
-    .steal_data    (steal_data),
-    .answer_valid  (answer_valid),
-    .answer_stolen (answer_stolen),
-    .answer_tile   (answer_tile),
-    .answer_core   (answer_core),
-    .answer_data   (answer_data)
+    .clk                   (clk),
+    .reset                 (reset_logic),
+    .probe_valid           (probe_valid),
+    .probe_tile            (probe_tile),
+    .probe_core            (probe_core),
+    .neighbour_probe_valid (neighbour_probe_valid),
+    .neighbour_probe_tile  (neighbour_probe_tile),
+    .neighbour_probe_core  (neighbour_probe_core),
+    .answer_room           (answer_room),
+    .deque_empty           (deque_empty),
+    .tail_atomic           (tail_atomic),
+    .steal_request         (steal_request),
+    .steal_grant           (steal_grant),
+    .steal_data            (steal_data),
+    .answer_valid          (answer_valid),
+    .answer_stolen         (answer_stolen),
+    .answer_tile           (answer_tile),
+    .answer_core           (answer_core),
+    .answer_data           (answer_data)
   );
 
   // Per-core units
@@ -231,7 +242,7 @@ module wsf_tile #(
         .take_grant       (take_grant),
         .take_data        (take_data),
         .stolen_valid     (stolen_valid[core]),
-        .stolen_data      (stolen_data),
+        .stolen_data      (stolen_data[core*64 +: 64]),
         .take_request     (take_request),
         .take_fill        (take_fill),
         .kept_full        (kept_full),

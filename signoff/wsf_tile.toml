@@ -64,5 +64,6 @@ reason = "a tile drives the broadcast and slot reservation fields of its flits a
 
 [[allow]]
 what = "unread_input"
-names = ["ring_in[64]", "ring_in[65]", "ring_in[66]", "ring_in[67]", "ring_in[68]", "ring_in[74]", "ring_in[75]", "ring_in[76]"]
+names = ["ring_in[64]", "ring_in[65]", "ring_in[66]", "ring_in[67]", "ring_in[68]", "ring_in[74]", "ring_in[75]", "ring_in[76]",
+  "ring_in_neighbour[64]", "ring_in_neighbour[65]", "ring_in_neighbour[66]", "ring_in_neighbour[67]", "ring_in_neighbour[68]", "ring_in_neighbour[74]", "ring_in_neighbour[75]", "ring_in_neighbour[76]"]
 reason = "the stop has already routed the flit, so its destination, broadcast and reservation fields carry nothing for the tile"

@@ -29,8 +29,8 @@ set_output_delay {*}$outside -max 620 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
 # ring, west and east edges
-set_input_delay {*}$outside -max 350 [get_ports {ring_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {ring_in[*]}]
+set_input_delay {*}$outside -max 350 [get_ports {ring_in[*] ring_in_neighbour[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {ring_in[*] ring_in_neighbour[*]}]
 set_input_delay {*}$outside -max 550 [get_ports ring_out_taken]
 set_input_delay {*}$outside -min 0 [get_ports ring_out_taken]
 set_output_delay {*}$outside -max 550 [get_ports {ring_out[*]}]

@@ -128,6 +128,11 @@ set ring_top [expr {$side - $margin - 0.3}]
 set ring_in [lreverse [ports_of {ring_in[*]}]]
 place_row $ring_in west [expr {$ring_top - 0.144 * [llength $ring_in]}] $ring_top
 
+# west, below it: the neighbour eject input from the same stop
+set ring_top [expr {$ring_top - 0.144 * [llength $ring_in] - 0.3}]
+set ring_in_neighbour [lreverse [ports_of {ring_in_neighbour[*]}]]
+place_row $ring_in_neighbour west [expr {$ring_top - 0.144 * [llength $ring_in_neighbour]}] $ring_top
+
 # east, north end below the keep-out: ring output
 set ring_top [expr {$side - $keepout - $halo - 0.3}]
 set ring_out [concat [ports_of {ring_out[*]}] [ports_of ring_out_taken]]
