@@ -347,9 +347,11 @@ Floorplan
 Tile
 ----
 
-The tile side follows from the synthesized cell area at 58% utilization, counted with every flop
-swapped to its scan version. The first plan estimated 3,570 um\ :sup:`2` of cells and a side of
-79 um.
+The tile side was set from the synthesized cell area at 58% utilization, counted with every flop
+swapped to its scan version, and has been a fixed figure since the RTL freeze. The sign-off die
+area goal holds the outline at 7,006 um\ :sup:`2`, so a later change that adds cells must fit
+inside it, and the floorplan reports the utilization that results. The first plan estimated
+3,570 um\ :sup:`2` of cells and a side of 79 um.
 
 .. list-table:: Tile side at ``DEQUE_DEPTH`` 8
    :header-rows: 1
