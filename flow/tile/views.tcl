@@ -32,12 +32,41 @@ foreach edge $view_edges {
   lappend edge_models $edge=$model
 }
 set_input_transition 0 $data_inputs
-if {[catch { exec $::env(PYTHON_EXE) $root/flow/tile/view_edges.py $::env(TILE_OUTPUT) {*}$edge_models } message]} {
+
+# Derates of the inputs' checks
+# write_timing_model leaves the SDC's 5% derates out, and the top derates only the model's delay
+# arcs, not its setup and hold. Each input's worst setup and hold slack is taken with the derates
+# and without, and view_edges.py adds the difference to the input's checks, so that the top sees
+# the tile's data path late and its clock early as flat timing does (about 30 ps of setup and 25
+# of hold at SS on the signed-off tile).
+proc worst_slack {port delay} {
+  set ends [find_timing_paths -from $port -path_delay $delay -group_path_count 1]
+  if {![llength $ends]} { return "" }
+  return [[lindex $ends 0] slack]
+}
+foreach port $data_inputs {
+  set derated([get_full_name $port]) [list [worst_slack $port max] [worst_slack $port min]]
+}
+unset_timing_derate
+set derate_file $::env(TILE_OUTPUT).derates
+set stream [open $derate_file w]
+foreach port $data_inputs {
+  set name [get_full_name $port]
+  lassign $derated($name) derated_setup derated_hold
+  set setup [worst_slack $port max]
+  set hold [worst_slack $port min]
+  if {$setup eq "" || $derated_setup eq "" || $hold eq "" || $derated_hold eq ""} continue
+  puts $stream [format "%s %.3f %.3f" $name [expr {($setup - $derated_setup) * 1e12}] [expr {($hold - $derated_hold) * 1e12}]]
+}
+close $stream
+
+if {[catch { exec $::env(PYTHON_EXE) $root/flow/tile/view_edges.py $::env(TILE_OUTPUT) --derates=$derate_file {*}$edge_models } message]} {
   file delete $::env(TILE_OUTPUT)
   error "view_edges: $message"
 }
 puts $message
 foreach model $edge_models { file delete [lindex [split $model =] 1] }
+file delete $derate_file
 
 # The abstract, whose obstructions along the edges are then redrawn from the tile's GDS beside the database
 # (abstract_border.py)
