@@ -41,7 +41,6 @@ repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 18 -max_buffer_percent 30
 detailed_placement -max_displacement {1000 200}
-optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -40,7 +40,6 @@ repair_timing -hold -hold_margin 18 -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement -max_displacement {1000 200}
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair_timing.rpt
-optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -global_routing

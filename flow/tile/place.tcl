@@ -158,7 +158,8 @@ detailed_placement -max_displacement {1000 200}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100
 detailed_placement -max_displacement {1000 200}
-optimize_mirroring
+# No optimize_mirroring in any stage: its greedy order follows where the nets lie in memory, so
+# runs on one input mirrored one cell more or fewer and the tile's later stages parted.
 check_placement -verbose
 
 # Timing at the slow corner
