@@ -12,6 +12,7 @@ include tb/bench.mk
 include formal/model.mk
 include flow/tile.mk
 include flow/fabric.mk
+include flow/handoff.mk
 include signoff/checks.mk
 include signoff/levels.mk
 
