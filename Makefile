@@ -14,6 +14,7 @@ include flow/tile.mk
 include flow/fabric.mk
 include signoff/checks.mk
 include signoff/levels.mk
+include flow/power.mk
 
 .PHONY: help test ci-signoff ci-flow ci-early docs signoff signoff-levels
 
