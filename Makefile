@@ -15,6 +15,7 @@ include flow/fabric.mk
 include flow/handoff.mk
 include signoff/checks.mk
 include signoff/levels.mk
+include flow/power.mk
 
 .PHONY: help test ci-signoff ci-flow ci-early docs signoff signoff-levels
 
