@@ -133,8 +133,21 @@ Fix
 The step is left out of placement, the tree and global route. It gains 1.6% of HPWL at placement
 and cost 0.9 ps of setup there when left out, against a tile that parts between runs and a
 detailed route whose outcome is known only at its end. Placement without it gave the same database
-five times, from two checkout paths. The whole tile flow without it is judged by the next two
-clean-checkout runs, and their figures go into the README.
+five times, from two checkout paths.
+
+The whole tile flow of commit 93aa07a then ran from two clean clones at paths of different
+lengths (``base1/main`` and a path 25 characters longer), each ``make tile-all`` at the flow's
+eight threads while other runs shared the machine. The two tiles are the same:
+
+- the Liberty views at SS, TT and FF, the abstract and the netlist are identical byte for byte;
+- the SPEF differs only in its date line, and the GDS only in its time stamps (KLayout's layout
+  comparison finds the two layouts identical);
+- every stage's database is 250 bytes longer in the second clone, which is the longer path written
+  into the stored RTL source names, and the detailed router's violation counts are the same in
+  every iteration.
+
+That tile signs off (SIGNOFF PASS, +21.1 ps setup at SS, +12.7 ps hold at FF, die 7,005.7
+um\ :sup:`2`).
 
 Not checked
 -----------
