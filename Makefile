@@ -12,8 +12,10 @@ include tb/bench.mk
 include formal/model.mk
 include flow/tile.mk
 include flow/fabric.mk
+include flow/handoff.mk
 include signoff/checks.mk
 include signoff/levels.mk
+include flow/power.mk
 
 .PHONY: help test ci-signoff ci-flow ci-early docs signoff signoff-levels
 
