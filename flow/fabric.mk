@@ -62,10 +62,10 @@ $(eval $(call fabric_key,synth,$(FABRIC_RTL) $(FABRIC_FLOW)/config.mk flow/const
 $(eval $(call fabric_key,tile_lef,$(FABRIC_TILE_SOURCE) $(FABRIC_FLOW)/tile_abstract.tcl,$(FABRIC_TILE_SOURCE)))
 $(eval $(call fabric_key,floorplan,$(FABRIC_BUILD)/synth.v $(FABRIC_BUILD)/wsf_tile.lef $(FABRIC_FLOW)/floorplan.tcl $(FABRIC_FLOW)/scan_swap.tcl $(FABRIC_COMMON),$(FABRIC_THREADS)))
 $(eval $(call fabric_key,pdn,$(FABRIC_BUILD)/floorplan.odb $(FABRIC_FLOW)/pdn.tcl $(FABRIC_FLOW)/rail_vias.tcl $(FABRIC_FLOW)/bumps.tcl $(FABRIC_COMMON),$(FABRIC_THREADS)))
-$(eval $(call fabric_key,place,$(FABRIC_BUILD)/pdn.odb $(FABRIC_FLOW)/place.tcl $(FABRIC_FLOW)/clock_tree.tcl $(FABRIC_FLOW)/scan_stitch.tcl $(FABRIC_COMMON),$(FABRIC_THREADS)))
-$(eval $(call fabric_key,cts,$(FABRIC_BUILD)/placed.odb $(FABRIC_FLOW)/cts.tcl $(FABRIC_COMMON),$(FABRIC_THREADS)))
-$(eval $(call fabric_key,route,$(FABRIC_BUILD)/cts.odb $(FABRIC_FLOW)/route.tcl $(FABRIC_COMMON),$(FABRIC_THREADS)))
-$(eval $(call fabric_key,eco,$(FABRIC_BUILD)/routed.odb $(FABRIC_FLOW)/extract.tcl $(FABRIC_FLOW)/eco.tcl $(FABRIC_FLOW)/eco_apply.tcl $(FABRIC_VIEW_LIBS) $(FABRIC_COMMON),$(FABRIC_THREADS)))
+$(eval $(call fabric_key,place,$(FABRIC_BUILD)/pdn.odb $(FABRIC_FLOW)/place.tcl $(FABRIC_FLOW)/ring_pins.tcl $(FABRIC_FLOW)/ring_links.tcl $(FABRIC_FLOW)/ring_report.tcl $(FABRIC_FLOW)/clock_tree.tcl $(FABRIC_FLOW)/scan_stitch.tcl $(FABRIC_COMMON),$(FABRIC_THREADS)))
+$(eval $(call fabric_key,cts,$(FABRIC_BUILD)/placed.odb $(FABRIC_FLOW)/cts.tcl $(FABRIC_FLOW)/ring_report.tcl $(FABRIC_COMMON),$(FABRIC_THREADS)))
+$(eval $(call fabric_key,route,$(FABRIC_BUILD)/cts.odb $(FABRIC_FLOW)/route.tcl $(FABRIC_FLOW)/ring_report.tcl $(FABRIC_COMMON),$(FABRIC_THREADS)))
+$(eval $(call fabric_key,eco,$(FABRIC_BUILD)/routed.odb $(FABRIC_FLOW)/extract.tcl $(FABRIC_FLOW)/eco.tcl $(FABRIC_FLOW)/eco_apply.tcl $(FABRIC_FLOW)/ring_report.tcl $(FABRIC_VIEW_LIBS) $(FABRIC_COMMON),$(FABRIC_THREADS)))
 $(eval $(call fabric_key,final,$(FABRIC_BUILD)/eco.odb $(FABRIC_FLOW)/final.tcl $(FABRIC_TILE_GDS) $(FABRIC_VIEW_LEF) $(FABRIC_COMMON),$(FABRIC_THREADS)))
 
 # Each key is taken once the stage before it is up to date
@@ -123,7 +123,7 @@ $(FABRIC_BUILD)/cts.odb: $(FABRIC_BUILD)/cts.key
 $(FABRIC_BUILD)/routed.odb: $(FABRIC_BUILD)/route.key
 	$(call fabric_run,route.tcl,route.log)
 
-# Hold round after routing, on extracted parasitics
+# Round after routing, on extracted parasitics: Vt swaps, hold buffers and the route of their nets
 $(FABRIC_BUILD)/eco.odb: $(FABRIC_BUILD)/eco.key
 	$(call fabric_run,extract.tcl,extract.log)
 	$(call fabric_run,eco.tcl,eco.log)

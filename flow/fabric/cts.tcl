@@ -94,13 +94,51 @@ proc report_port_registers {corner} {
 clock_tree_synthesis -clk_nets clk_top_net -root_buf BUFx12f_ASAP7_75t_R \
     -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -distance_between_buffers 50
+
+# Registers hung straight on a branch buffer far away
+# The tree once hung a status register in the north-west corner on a branch buffer 85 um off, which
+# gave its clock pin a 105 ps edge at SS and clocked it 41 ps before the port registers' mean. A
+# register more than the buffer distance from the branch buffer that clocks it moves to the nearest leaf.
+set leaves [lmap inst [$block getInsts] { if {![string match clkbuf_leaf_* [$inst getName]]} continue; set inst }]
+set reach [expr {50 * $dbu}]
+set rehung 0
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set branch [$driver getInst]
+    if {![string match clkbuf_* [$branch getName]] || [string match clkbuf_leaf_* [$branch getName]]} continue
+    lassign [$inst getLocation] x y
+    lassign [$branch getLocation] branch_x branch_y
+    if {abs($x - $branch_x) + abs($y - $branch_y) <= $reach} continue
+    set nearest ""
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $leaf
+            set nearest_distance $distance
+        }
+    }
+    $clock_pin disconnect
+    $clock_pin connect [[$nearest findITerm Y] getNet]
+    puts [format "clock: %s moved from %s to %s, %.1f um off" [$inst getName] [$branch getName] [$nearest getName] \
+        [expr {$nearest_distance / double($dbu)}]]
+    incr rehung
+}
+puts "clock: $rehung registers moved to a leaf"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Delay of the tap
 # The top's flops must be clocked with the tiles' port registers, which sit
 # a tile insertion behind the tile clk pins. The tap gets a chain of buffers
-# at junction 2 until its flops' mean arrival at SS is within half a stage.
+# at junction 2 until its flops' mean arrival at SS is as near that as the
+# chain can bring it. Each stage takes the buffer that leaves the smallest
+# miss: with BUFx4 stages alone the top's flops ended 15 ps early in one run
+# and 15 ps late in the next, and the late side cost every path from a stop
+# into a tile those 30 ps.
 set tap [$block findInst clk_top]
 set tap_net [[$tap findITerm A] getNet]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
@@ -118,11 +156,22 @@ for {set stage 0} {$stage < 30 && $deficit > 0} {incr stage} {
     set box [$tap getBBox]
     $buffer setLocation [$box xMin] [expr {[$box yMin] + ($stage % 2 ? 1 : -1) * (1 + $stage / 2) * [$delay_master getHeight]}]
     $buffer setPlacementStatus PLACED
+    set best ""
+    foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx12f} {
+        $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
+        estimate_parasitics -placement
+        set missed [expr {$target - [mean_clock_arrival clk ss]}]
+        if {$best eq "" || abs($missed) < abs($best_missed)} {
+            set best $size
+            set best_missed $missed
+        }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster ${best}_ASAP7_75t_R]
     estimate_parasitics -placement
 
     # A stage that overshoots by more than the deficit it was meant to fill is taken out again
     set missed [expr {$target - [mean_clock_arrival clk ss]}]
-    puts [format "clock: tap stage %d, deficit %.1f ps before and %.1f ps after" $stage $deficit $missed]
+    puts [format "clock: tap stage %d, %s, deficit %.1f ps before and %.1f ps after" $stage $best $deficit $missed]
     if {abs($missed) > abs($deficit)} {
         set input_net [[$buffer findITerm A] getNet]
         [$tap findITerm A] disconnect
@@ -178,6 +227,8 @@ foreach corner {ss ff} {
 foreach corner {ss ff} { report_port_registers $corner }
 report_clock_skew
 report_corners "after the tree"
+source $env(FABRIC_FLOW)/ring_report.tcl
+report_ring_links "after the tree"
 report_checks -path_delay max -scenes ss -format full_clock_expanded
 report_checks -path_delay min -scenes ff -format full_clock_expanded
 report_design_area

@@ -203,9 +203,7 @@ foreach name $violators {
 foreach name [dict keys $drivers] { set_vt $name L }
 puts "eco: [llength $violators] pins over the slew or capacitance limit, [dict size $drivers] drivers to LVT, [llength [slew_violators]] pins over after"
 
-# Hold is read here and not repaired: a hold buffer needs routing, and an
-# ECO route on this database stopped on a pin without access point and then
-# routed the whole die again.
+# Hold is read here and repaired with buffers in eco_apply.tcl, which routes their nets
 set hold [sta::worst_slack_cmd min]
 puts [format "eco: worst hold %.1f ps, %d endpoints under 0" [expr {$hold * 1e12}] [sta::endpoint_violation_count min]]
 

@@ -1,9 +1,13 @@
-# wsf_fabric ECO: the swaps that eco.tcl chose, made on the routed database
+# wsf_fabric ECO: the swaps that eco.tcl chose, hold buffers at FF, and the route of every net they touch
 
 set build $env(FABRIC_BUILD)
+set env(FABRIC_CORNERS) "SS FF"
 read_db $build/routed.odb
 set block [ord::get_db_block]
 
+# Swaps
+# They are made before the global router is loaded, since its callbacks drop the wires of every net
+# on a swapped cell.
 set stream [open $build/eco/swaps.txt]
 set count 0
 foreach line [split [string trim [read $stream]] \n] {
@@ -18,6 +22,109 @@ foreach line [split [string trim [read $stream]] \n] {
     incr count
 }
 close $stream
+puts "eco: $count cells swapped"
+
+# M3 strips inside the tiles' west and east edges for the routers, as in the route stage
+set strip [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+set strip_layer [[ord::get_db_tech] findLayer M3]
+set strips {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend strips [odb::dbObstruction_create $block $strip_layer [$box xMin] [$box yMin] [expr {[$box xMin] + $strip}] [$box yMax]]
+    lappend strips [odb::dbObstruction_create $block $strip_layer [expr {[$box xMax] - $strip}] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Timing on the extracted parasitics, each corner from its own SPEF
+source $env(FABRIC_FLOW)/setup.tcl
+set ::clock_tree_built 1
+read_sdc flow/constraints/wsf_fabric.flow.sdc
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+foreach corner {ss ff} {
+    set spef $build/eco/routed_$corner.spef
+    if {![file exists $spef]} { set spef $build/eco/routed.spef }
+    read_spef -corner $corner $spef
+}
+set_propagated_clock [all_clocks]
+report_corners "swapped"
+source $env(FABRIC_FLOW)/ring_report.tcl
+report_ring_links "routed"
+
+# Hold buffers
+# Extracted, hold at FF came out 12 ps under the margin that the tree and global route repair to,
+# on paths into the tiles' ring and core pins. Buffers are added where it is tightest, to a margin
+# of 15 ps.
+set cells {}
+foreach inst [$block getInsts] { dict set cells [$inst getName] 1 }
+global_route -start_incremental
+repair_timing -hold -hold_margin 15
+set added [lmap inst [$block getInsts] { if {[dict exists $cells [$inst getName]]} continue; set inst }]
+puts "eco: [llength $added] cells added"
+report_corners "hold buffers"
+
+# The new cells are legalized with every other cell held where it is
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+
+# Wires of every net on a new cell are routed again
+proc unroute {net} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+set touched {}
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched { unroute $net }
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_iterations 50
+
+# ECO route
+# The router stopped ten minutes into an ECO route on pins without access points (DRT-1231, DRT-0073)
+# on nets that the ECO had not touched: the wires of those nets are taken up too, and the route runs
+# again.
+set attempts 0
+if {[llength $added]} {
+    while 1 {
+        incr attempts
+        utl::teeStringBegin
+        set failed [catch { detailed_route -output_drc $build/eco/route_drc.rpt -verbose 1 -droute_end_iter 40 } message]
+        set log [utl::teeStringEnd]
+        if {!$failed} break
+        set pins [concat [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have} $log] \
+            [regexp -all -inline -line {DRT-0073\] No access point for (\S+?)\.? } $log]]
+        set pins [lmap {match pin} $pins { set pin }]
+        if {![llength $pins] || $attempts == 4} { error "eco: detailed route, attempt $attempts: $message" }
+        set nets {}
+        foreach pin $pins {
+            regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} { error "eco: the router names $pin, which is not in the database" }
+            set net [[$inst findITerm $pin_name] getNet]
+            if {$net ne "NULL"} { dict set nets [$net getName] $net }
+        }
+        dict for {name net} $nets { unroute $net }
+        puts "eco: route attempt $attempts stopped on [llength $pins] pins without access point; [dict size $nets] nets taken up ([join [dict keys $nets] {, }])"
+        global_route -start_incremental
+        global_route -end_incremental -congestion_iterations 50
+    }
+} else {
+    file copy -force $build/route_drc.rpt $build/eco/route_drc.rpt
+}
+foreach obstruction $strips { odb::dbObstruction_destroy $obstruction }
+puts "eco: routed in $attempts attempts"
 
 # Every net with a driver and a load keeps its wire
 set open {}
@@ -25,17 +132,14 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     if {[$net getWire] eq "NULL"} { lappend open [$net getName] }
 }
-if {[llength $open]} { error "eco: [llength $open] nets lost their wires: [lrange $open 0 4]" }
-puts "eco: $count cells swapped, every routed net keeps its wire"
+if {[llength $open]} { error "eco: [llength $open] nets have no wire: [lrange $open 0 4]" }
+puts "eco: every net with a driver and a load has its wire"
 
-# Router markers
-# They are counted and left. Routing a single marked net again set the
-# router going over the whole die, 8 minutes an iteration at six threads.
-set stream [open $build/route_drc.rpt]
+set stream [open $build/eco/route_drc.rpt]
 set markers [llength [regexp -all -inline -line {^\s*violation type} [read $stream]]]
 close $stream
-file copy -force $build/route_drc.rpt $build/eco/route_drc.rpt
-puts "eco: $markers router markers left from routing"
+puts "eco: $markers router markers"
 
+check_net_names
 write_db $build/eco.odb
 write_def $build/eco/eco.def

@@ -21,6 +21,7 @@ styles = {
     "logic": ("#fdae6b", None, 0),
     "port": ("#31a354", None, 0),
     "flop": ("#3182bd", None, 0),
+    "ring": ("#ce1256", None, 0),
     "clock_wire": ("#e31a1c", None, 0),
     "clock": ("#a50f15", None, 0),
 }

@@ -16,6 +16,8 @@ foreach inst [$block getInsts] {
         continue
     } elseif {[string match clk_* [$inst getName]] || [string match *clkbuf* [$inst getName]] || [string match CTS_* [$inst getName]]} {
         set kind clock
+    } elseif {[string match ring_* [$inst getName]]} {
+        set kind ring
     } elseif {[string match SDF* $master]} {
         set kind flop
     } elseif {[regexp {^(input|output|port_buffer|scan_in_buffer|scan_out_buffer)} [$inst getName]]} {

@@ -30,6 +30,22 @@ proc buffer_loads {master name net_name net loads} {
     return $buffer
 }
 
+# Location for a buffer of the given master just outside the tile edge nearest one of its pins, gap um
+# from the edge; detailed placement legalizes it
+proc beside_tile {tile iterm master gap} {
+    set box [$tile getBBox]
+    lassign [$iterm getAvgXY] found x y
+    set gap [expr {round($gap * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set edges [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    switch [lindex [lsort -integer -indices $edges] 0] {
+        0 { set x [expr {[$box xMin] - $gap - [$master getWidth]}] }
+        1 { set x [expr {[$box xMax] + $gap}] }
+        2 { set y [expr {[$box yMin] - $gap - [$master getHeight]}] }
+        3 { set y [expr {[$box yMax] + $gap}] }
+    }
+    return [list $x $y]
+}
+
 buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R
 buffer_ports -outputs -buffer_cell BUFx2_ASAP7_75t_R
 set block [ord::get_db_block]
@@ -52,11 +68,17 @@ puts "$added more input ports buffered"
 # Clock trunk and H-tree
 source $env(FABRIC_FLOW)/clock_tree.tcl
 
+# Buffers at the tile pins of the ring
+source $env(FABRIC_FLOW)/ring_pins.tcl
+
 # Global placement
 global_placement -density 0.55 -pad_left 1 -pad_right 1
 
 # Scan chains of the top's own flops
 source $env(FABRIC_FLOW)/scan_stitch.tcl
+
+# Repeater chains between the stops
+source $env(FABRIC_FLOW)/ring_links.tcl
 
 # Buffers at the tiles' weak outputs
 # The monitor inside each tile drives its outputs over the tile's own wire, which its view gives
@@ -70,7 +92,6 @@ set weak_limit 160.0
 set weak_added 0
 foreach tile [$block getInsts] {
     if {![[$tile getMaster] isBlock]} continue
-    set box [$tile getBBox]
     foreach pin [get_pins -of_objects [get_cells [$tile getName]] -filter "direction == output"] {
         set iterm [sta::sta_to_db_pin $pin]
         set net [$iterm getNet]
@@ -79,16 +100,7 @@ foreach tile [$block getInsts] {
         if {![string is double -strict $slew] || $slew <= $weak_limit} continue
         set loads [concat [lsearch -all -inline -not -exact [$net getITerms] $iterm] [$net getBTerms]]
         set buffer [buffer_loads $weak_master tile_out_buffer_$weak_added tile_out_net_$weak_added $net $loads]
-        # Just outside the tile edge nearest the pin; detailed placement legalizes it
-        lassign [$iterm getAvgXY] found x y
-        set gap [expr {2 * [$weak_master getHeight]}]
-        set edges [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
-        switch [lindex [lsort -integer -indices $edges] 0] {
-            0 { set x [expr {[$box xMin] - $gap - [$weak_master getWidth]}] }
-            1 { set x [expr {[$box xMax] + $gap}] }
-            2 { set y [expr {[$box yMin] - $gap - [$weak_master getHeight]}] }
-            3 { set y [expr {[$box yMax] + $gap}] }
-        }
+        lassign [beside_tile $tile $iterm $weak_master 0.54] x y
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         puts [format "tile output %s: %.1f ps" [get_full_name $pin] $slew]
@@ -115,6 +127,8 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+source $env(FABRIC_FLOW)/ring_report.tcl
+report_ring_links "placed"
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
 report_design_area
 

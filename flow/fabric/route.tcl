@@ -54,6 +54,8 @@ detailed_placement
 global_route -end_incremental -congestion_iterations 50
 estimate_parasitics -global_routing
 report_corners "global route after repair"
+source $env(FABRIC_FLOW)/ring_report.tcl
+report_ring_links "global route"
 write_db $build/global_routed.odb
 
 # Detailed route
