@@ -66,7 +66,7 @@ $(eval $(call fabric_key,place,$(FABRIC_BUILD)/pdn.odb $(FABRIC_FLOW)/place.tcl 
 $(eval $(call fabric_key,cts,$(FABRIC_BUILD)/placed.odb $(FABRIC_FLOW)/cts.tcl $(FABRIC_FLOW)/ring_report.tcl $(FABRIC_COMMON),$(FABRIC_THREADS)))
 $(eval $(call fabric_key,route,$(FABRIC_BUILD)/cts.odb $(FABRIC_FLOW)/route.tcl $(FABRIC_FLOW)/ring_report.tcl $(FABRIC_COMMON),$(FABRIC_THREADS)))
 $(eval $(call fabric_key,eco,$(FABRIC_BUILD)/routed.odb $(FABRIC_FLOW)/extract.tcl $(FABRIC_FLOW)/eco.tcl $(FABRIC_FLOW)/eco_apply.tcl $(FABRIC_FLOW)/ring_report.tcl $(FABRIC_VIEW_LIBS) $(FABRIC_COMMON),$(FABRIC_THREADS)))
-$(eval $(call fabric_key,final,$(FABRIC_BUILD)/eco.odb $(FABRIC_FLOW)/final.tcl $(FABRIC_TILE_GDS) $(FABRIC_VIEW_LEF) $(FABRIC_COMMON),$(FABRIC_THREADS)))
+$(eval $(call fabric_key,final,$(FABRIC_BUILD)/eco.odb $(FABRIC_FLOW)/final.tcl flow/handoff/clean_gds.py $(FABRIC_TILE_GDS) $(FABRIC_VIEW_LEF) $(FABRIC_COMMON),$(FABRIC_THREADS)))
 
 # Each key is taken once the stage before it is up to date
 $(FABRIC_BUILD)/floorplan.key: $(FABRIC_BUILD)/synth.v $(FABRIC_BUILD)/wsf_tile.lef
@@ -129,7 +129,9 @@ $(FABRIC_BUILD)/eco.odb: $(FABRIC_BUILD)/eco.key
 	$(call fabric_run,eco.tcl,eco.log)
 	$(call fabric_run,eco_apply.tcl,eco_apply.log)
 
-# The stream holds the tile's own GDS under every tile instance. The monitor
+# The stream holds the tile's own GDS under every tile instance. The stream reader adds the tile
+# GDS's copy of each kit cell to the kit's own, so clean_gds.py puts every cell that the tile GDS
+# defines back as that file has it. The monitor
 # inside the tile comes as an abstract alone, so its cell stays empty, as in
 # the tile's own stream.
 FABRIC_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -144,9 +146,10 @@ $(FABRIC_BUILD)/final/6_final.gds: $(FABRIC_BUILD)/final.key
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 		--output $(FABRIC_BUILD)/final/klayout.lyt --reference-dir $(FABRIC_BUILD)/final --lef-files $(FABRIC_LEFS)
 	GDS_ALLOW_EMPTY=wsf_monitor klayout -zz -rd design_name=wsf_fabric -rd in_def=$(FABRIC_BUILD)/final/6_final.def \
-		-rd in_files="$(FABRIC_GDS)" -rd seal_file="" -rd out_file=$(FABRIC_BUILD)/final/6_final.gds \
+		-rd in_files="$(FABRIC_GDS)" -rd seal_file="" -rd out_file=$(FABRIC_BUILD)/final/6_final.stream.gds \
 		-rd tech_file=$(FABRIC_BUILD)/final/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py > $(FABRIC_BUILD)/final/stream.log 2>&1 || { tail -20 $(FABRIC_BUILD)/final/stream.log; exit 1; }
+	$(PYTHON_EXE) flow/handoff/clean_gds.py $(FABRIC_BUILD)/final/6_final.stream.gds wsf_fabric $(FABRIC_BUILD)/final/6_final.gds $(FABRIC_TILE_GDS)
 
 # Bump map for the grid and for sign-off, from the floorplan's die
 fabric-bumps: $(FABRIC_BUILD)/floorplan.odb

@@ -35,6 +35,25 @@ foreach inst [$block getInsts] {
 }
 puts "route: [llength $strips] M3 strips of $strip_width um inside the tiles' west and east edges"
 
+# Monitor keep-outs
+# The abstract leaves its 0.1 um edge band open where the tile has no shape of its own, and the
+# monitor in each tile's corner has no layout, so the router ran M4 to M6 wires up to 47 nm into
+# the keep-outs. They stay blocked on M1 to M6 from here on, in the routed database too.
+set keepout [expr {round(8.0 * [$block getDbUnitsPerMicron])}]
+set keepouts 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    set x [expr {$orient in {R0 MX} ? [$box xMax] - $keepout : [$box xMin]}]
+    set y [expr {$orient in {R0 MY} ? [$box yMax] - $keepout : [$box yMin]}]
+    foreach layer {M1 M2 M3 M4 M5 M6} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x $y [expr {$x + $keepout}] [expr {$y + $keepout}]
+    }
+    incr keepouts
+}
+puts "route: monitor keep-outs of $keepouts tiles blocked on M1 to M6"
+
 # Global route
 # It stops with an error on any overflow, so detailed routing never starts
 # from a congested guide.
