@@ -743,8 +743,9 @@ runs that cover the design review findings are named in the Juliet-WSF design re
    * - ``test=workload``
      - the power virus, prints ``push_rate`` and ``pop_rate``
    * - ``test=ring``
-     - eject and slot waits at a hot stop, configuration under load, a tile that reaches the
-       ring only through its stop's mark
+     - eject and slot waits at a hot stop, a tile that reaches the ring only through its stop's
+       mark, configuration under load and under contention at stop 0, a broadcast followed at
+       once by a unicast for tile 0
    * - ``test=kept``
      - kept slot held full with a high threshold, probe queue bound (an overflow shows as a
        probe that never gets an answer)
@@ -798,32 +799,55 @@ drive such traffic, and again from the start of every drain.
      - 200
    * - an ingress beat waiting for ``ingress_tready``
      - 64
-   * - a flit in a tile's ``ring_out`` or in the decoder, waiting for its stop, at every stop
-     - 64
+   * - a flit for the downstream tile in ``ring_out``, at stops 1 to 7
+     - 0
+   * - the same at stop 0, where tile 7 and the decoder share the neighbour eject register
+     - 1
+   * - any other flit in ``ring_out`` waiting for a slot, at stops 1 to 7
+     - 31
+   * - the same for tile 7 and for the decoder at stop 0
+     - 47
    * - a flit taken by a stop, until it is on its destination's ring input
-     - 64
+     - 9
    * - ``fabric_idle`` rising after the last descriptor is drained
      - 60
 
-The sign-off runs of the testbench see only the fabric's ports, so the ring bounds are checked by
-a monitor that ``make bench`` binds into ``wsf_fabric``. It reads every tile's ``ring_out`` and
-``ring_out_taken`` and every ring input, and the decoder's flit at stop 0. Besides the waits, it
-checks that a waiting ``ring_out`` holds its flit, that ``ring_out_taken`` comes only with a
-flit, that every flit a stop takes reaches its destination (every tile, for a broadcast) exactly
-once, and that no ring input carries reservation bits.
+The ring bounds are those of the interface specification, sections Slot marks and The eject
+registers, and a broadcast taken at stop 0 reaches tile 0's ``ring_in`` 9 cycles later, the last
+of any flit. The sign-off runs of the testbench see only the fabric's ports, so these bounds are
+checked by a monitor that ``make bench`` binds into ``wsf_fabric``. It reads every tile's
+``ring_out`` and ``ring_out_taken``, both ring inputs of every tile, every stop's ring register
+and the decoder's flit. Besides the waits, it checks these rules:
+
+* a waiting ``ring_out`` holds its flit, and ``ring_out_taken`` comes only with a flit,
+* every flit that a stop takes reaches its destination (every tile, for a broadcast) exactly
+  once, on ``ring_in_neighbour`` when it entered at the destination's own stop and on ``ring_in``
+  otherwise, and a tile receives its configuration flits in the order stop 0 took them,
+* no ring input carries reservation bits, and a tile never holds two configuration flits in one
+  cycle,
+* a slot marked by stop h reaches h empty or with a flit for tile h, no stop's ring register holds
+  a unicast for that stop's own tile, and stop 0's holds a broadcast only in the cycle after the
+  decoder's broadcast entered,
+* when tile 7 and the decoder can both enter stop 0's neighbour register or an empty unmarked
+  slot, the side holding the priority enters, and the priority passes as the interface
+  specification says.
+
+The monitor also prints how many stops held a mark at once and how often two probes or two
+answers reached one tile in the same cycle, which are the cases the ring model reaches with marks
+at three stops and with both ring inputs in use.
 
 The ring run also checks that a tile whose only way onto the ring is its stop's mark still gets
 work. Tiles 1 to 4 probe tile 7, which holds nothing and refuses one probe a cycle, so the link
 into stop 6 carries a probe for tile 7 in every cycle. Tile 6 does not probe, so no flit leaves the
 ring at stop 6, and tile 5, which probes tile 0, can enter there only through stop 6's mark. Tile 0
-holds full deques with its pops held off and answers only tile 5. A flit waits at most 31 cycles
-for its slot at stops 1 to 7 (interface specification, section Slot marks), so each of tile 5's
-probes enters at stop 6 at most 31 cycles after the one before it, and each of tile 0's answers
-enters at stop 1 at most 31 cycles after the answer before it. Tile 5 always has a probe waiting,
-because a core's next probe is ready about 45 cycles after its last one entered, before the other
-three cores' probes can have used up 3 x 31 cycles. The n-th stolen descriptor after the first
-therefore reaches tile 5 at most (n + 1) x 31 cycles after the first, and at least 300 / 31 - 1 = 8
-arrive in the 300 cycles that follow it. The run asks for 8.
+holds full deques with its pops held off and answers only tile 5. A tile that reaches the ring only
+through marks gets one flit onto it in every 32 cycles at stops 1 to 7 (interface specification,
+section Slot marks), so each of tile 5's probes enters at stop 6 at most 32 cycles after the one
+before it, and each of tile 0's answers enters at stop 1 at most 32 cycles after the answer before
+it. Tile 5 always has a probe waiting, because a core's next probe is ready about 45 cycles after
+its last one entered, before the other three cores' probes can have used up 3 x 32 cycles. The n-th
+stolen descriptor after the first therefore reaches tile 5 at most (n + 1) x 32 cycles after the
+first, so at least 8 arrive in the 300 cycles that follow it (9 x 32 = 288). The run asks for 8.
 
-Every run passes on the RTL at commit fc2977e, and ``steal_latency`` is 14 there. The other figures
-are in the run record.
+Every run passes on the RTL at commit 388d91d, where ``steal_latency`` is 14 and ``steal_rate``
+and ``steal_rate_cold`` are both 1.000. The other figures are in the run record.

@@ -4,6 +4,8 @@ BENCH_BUILD := build/bench
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_RTL := $(filter-out rtl/wsf_monitor.v,$(wildcard rtl/*.v)) views/wsf_monitor_model.v
 BENCH_SOURCES := model/wsf_model_pkg.sv tb/wsf_fabric_tb.sv
+# The ring checks look inside the fabric, which the sign-off bench may not, so only make bench binds them
+BENCH_CHECKS := tb/wsf_ring_checks.sv
 BENCH_PERIOD := 1.1198
 BENCH_SEED := 1
 BENCH_TESTS := deque affinity random config backpressure reset reset_min latency saturation workload ring kept
@@ -16,12 +18,12 @@ BENCH_ICARUS := $(BENCH_BUILD)/icarus/wsf_fabric_tb.vvp
 
 bench-build: $(BENCH_BINARY)
 
-$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_SOURCES) tb/bench.mk
+$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_CHECKS) tb/bench.mk
 	@test -f "$(BENCH_CELLS)" || { echo "missing $(BENCH_CELLS)"; exit 1; }
 	mkdir -p $(BENCH_BUILD)/verilator
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
 	  --top-module wsf_fabric_tb -Mdir $(BENCH_BUILD)/verilator -o Vwsf_fabric_tb \
-	  $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_BUILD)/verilator.log 2>&1 \
+	  $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_CHECKS) > $(BENCH_BUILD)/verilator.log 2>&1 \
 	  || { tail -40 $(BENCH_BUILD)/verilator.log; exit 1; }
 
 # Every run must end in BENCH PASS; a crash or a missing line fails it

@@ -55,6 +55,7 @@ module wsf_fabric_tb;
   localparam int BROADCAST = 8;
   localparam int FABRIC_TOP = 15;
   localparam int INGRESS_SIZE = 4096;
+  localparam int INGRESS_BOUND = 64;
   localparam int LOG_SIZE = 262144;
 
   // Run control
@@ -92,6 +93,7 @@ module wsf_fabric_tb;
   int ingress_last_accept;
   int ingress_stall;
   int ingress_stall_max;
+  bit ingress_bounded;
 
   int config_latency_max;
 
@@ -365,6 +367,8 @@ module wsf_fabric_tb;
         ingress_stall = ingress_stall + 1;
         if (ingress_stall > ingress_stall_max)
           ingress_stall_max = ingress_stall;
+        if (ingress_bounded && ingress_stall == INGRESS_BOUND + 1)
+          error($sformatf("ingress beat waited more than %0d cycles", INGRESS_BOUND));
       end
     end
 
@@ -538,6 +542,13 @@ module wsf_fabric_tb;
     wait_ingress(60);
   endtask
 
+  // Ingress waits are bounded only while the cores drain their deques. A core that pushes
+  // faster than it pops keeps its deque full, and its tile's credits with it.
+  task automatic bound_ingress();
+    ingress_bounded = 1;
+    ingress_stall = 0;
+  endtask
+
   // Drain: stop every source, pop everything, then the fabric must go idle
   task automatic drain(input int limit);
     int start;
@@ -546,6 +557,7 @@ module wsf_fabric_tb;
       push_left[c] = 0;
     ingress_auto_left = 0;
     all_pops(-1, 100);
+    bound_ingress();
     wait_all_pushes(400);
     wait_ingress(0);
     start = cycle;
@@ -1216,6 +1228,7 @@ module wsf_fabric_tb;
       error("affinity: steals from tile 5 while it drained");
 
     // random traffic, half the descriptors atomic, every tile rotating
+    ingress_bounded = 0;
     configure(BROADCAST, VICTIM_MODE, 0);
     wait_ingress(20);
     for (int c = 0; c < 32; c++) begin
@@ -1239,6 +1252,7 @@ module wsf_fabric_tb;
     int address;
     int rounds;
     start_reset(6);
+    ingress_bounded = 0;
     random_number(r);
     configure(BROADCAST, STEAL_THRESHOLD, 1 + r % 3);
     for (int c = 0; c < 32; c++) begin
@@ -1458,6 +1472,7 @@ module wsf_fabric_tb;
     quiet();
 
     // ingress to core 9 with its pops held off, then one descriptor each for cores 10 and 30
+    ingress_bounded = 0;
     all_pops(-1, 100);
     pops(9, 0, 0);
     previous = ingress_accepted;
@@ -1496,6 +1511,7 @@ module wsf_fabric_tb;
     drain(300);
 
     // tile credits: every deque of tile 6 held off
+    ingress_bounded = 0;
     for (int c = 24; c < 28; c++)
       pops(c, 0, 0);
     previous = ingress_accepted;
@@ -1592,6 +1608,7 @@ module wsf_fabric_tb;
   // Reset in mid-traffic
   task automatic traffic_on(input int atomic);
     int r;
+    ingress_bounded = 0;
     for (int c = 0; c < 32; c++) begin
       random_number(r);
       pushes(c, -1, 30 + r % 60, atomic);
@@ -1610,6 +1627,7 @@ module wsf_fabric_tb;
   endtask
 
   task automatic offer_everything();
+    ingress_bounded = 0;
     for (int c = 0; c < 32; c++) begin
       pushes(c, -1, 100, 20);
       pops(c, -1, 100);
@@ -1755,13 +1773,12 @@ module wsf_fabric_tb;
   int send_cycle [0:4095];
   int send_count;
 
-  task automatic test_saturation();
+  task automatic saturation_cold(output int depth);
     int start;
     int window_start;
     int window_end;
     int stolen_from_hot;
     int first_send;
-    int depth;
     int length;
     int in_window;
     int duplicates;
@@ -1886,7 +1903,7 @@ module wsf_fabric_tb;
              stolen_from_hot, HOT, depth, in_window, length, duplicates);
     if (stolen_from_hot != length)
       error($sformatf("saturation: %0d stolen descriptors, %0d expected from full deques of %0d", stolen_from_hot, length, depth));
-    $display("FIGURE steal_rate %0.3f", real'(in_window) / real'(length));
+    $display("FIGURE steal_rate_cold %0.3f", real'(in_window) / real'(length));
 
     // every thief tile got work, the upstream tile included
     upstream = (HOT + 7) % 8;
@@ -1899,6 +1916,164 @@ module wsf_fabric_tb;
     configure(HOT, MONITOR_ENABLE, 1);
     wait_ingress(60);
     drain(600);
+  endtask
+
+  // Saturation from a steady probe stream
+  // In the warm-up and between windows every victim deque is kept full: its core pushes
+  // whenever its port is ready and pops nothing, so each steal is refilled from the push
+  // port. Once every thief core has been answered twice, the victim cores pop every cycle
+  // as well. A window starts in the first cycle after every victim port has taken a push
+  // again. That is at most 4 cycles after the first pop, so each deque has given at most
+  // one steal since its first take left it at DEQUE_DEPTH - 1, and the window lasts
+  // 4 x (DEQUE_DEPTH - 3) cycles. The windows repeat, because a lost answer follows a wait of
+  // 16 cycles somewhere on the ring, and one window alone could fall between two of them.
+  localparam int WINDOWS = 8;
+  // a grant leaves ring_out 4 cycles after the edge that ends its window cycle
+  localparam int SEND_LAG = 4;
+
+  task automatic saturation_warm(input int depth, output real rate);
+    int held;
+    int first;
+    int pops_began;
+    int window;
+    int window_start [0:WINDOWS-1];
+    int id;
+    int core;
+    int pushes_before [0:3];
+    int sends;
+    bit steady;
+    bit all_pushed;
+    bit backed_up [0:3];
+    bit all_backed_up;
+    bit sent [0:WINDOWS-1][0:63];
+    string pattern;
+    start_reset(6);
+    quiet();
+    fill_cores(32'hF << (4 * HOT), held);
+    for (int c = 4 * HOT; c < 4 * HOT + 4; c++)
+      pushes(c, -1, 100, 0);
+    configure(BROADCAST, VICTIM_MODE, 1);
+    configure(BROADCAST, FIXED_VICTIM, HOT);
+    wait_ingress(20);
+    for (int c = 0; c < 32; c++)
+      if (c / 4 != HOT)
+        pops(c, -1, 100);
+    reset_statistics();
+
+    // warm-up
+    configure(BROADCAST, STEAL_THRESHOLD, 1);
+    wait_ingress(0);
+    first = cycle;
+    steady = 0;
+    while (!steady && cycle - first < 1000) begin
+      step();
+      steady = cycle - first >= 64;
+      for (int c = 0; c < 32; c++)
+        if (c / 4 != HOT && stolen_count[c] < 2)
+          steady = 0;
+    end
+    if (!steady) begin
+      error("saturation: thieves not answered twice each within 1000 cycles of warm-up");
+      return;
+    end
+    $display("saturation: warm-up of %0d cycles, stolen by tile 0..7: %0d %0d %0d %0d %0d %0d %0d %0d", cycle - first,
+             stolen_in_tile(0), stolen_in_tile(1), stolen_in_tile(2), stolen_in_tile(3), stolen_in_tile(4),
+             stolen_in_tile(5), stolen_in_tile(6), stolen_in_tile(7));
+
+    window = 4 * (depth - 3);
+    window_cores = 32'hF << (4 * HOT);
+    for (int c = 4 * HOT; c < 4 * HOT + 4; c++) begin
+      missed_push[c] = 0;
+      missed_pop[c] = 0;
+    end
+    for (int w = 0; w < WINDOWS; w++) begin
+
+      // refill until every victim port has backed up
+      for (int c = 0; c < 4; c++) begin
+        pops(4 * HOT + c, 0, 0);
+        backed_up[c] = 0;
+      end
+      first = cycle;
+      all_backed_up = 0;
+      while (!all_backed_up && cycle - first < 100) begin
+        step();
+        all_backed_up = 1;
+        for (int c = 0; c < 4; c++) begin
+          if (core_push_ready[4 * HOT + c] !== 1'b1)
+            backed_up[c] = 1;
+          all_backed_up = all_backed_up && backed_up[c];
+        end
+      end
+      if (!all_backed_up)
+        error("saturation: victim deques not full again within 100 cycles");
+
+      // pops start; the window waits for the push ports to catch up
+      for (int c = 4 * HOT; c < 4 * HOT + 4; c++)
+        pops(c, -1, 100);
+      pops_began = cycle + 1;
+      all_pushed = 0;
+      while (!all_pushed && cycle - pops_began < 8) begin
+        for (int c = 0; c < 4; c++)
+          pushes_before[c] = push_count[4 * HOT + c];
+        step();
+        all_pushed = 1;
+        for (int c = 0; c < 4; c++)
+          if (push_count[4 * HOT + c] == pushes_before[c])
+            all_pushed = 0;
+      end
+      if (!all_pushed || cycle + 1 - pops_began > 4)
+        error($sformatf("saturation: window %0d opens %0d cycles after the pops began, so a deque may hold less than DEQUE_DEPTH - 2",
+                        w, cycle + 1 - pops_began));
+      window_start[w] = cycle + 1;
+      window_open = 1;
+      run(window);
+      window_open = 0;
+    end
+    for (int c = 4 * HOT; c < 4 * HOT + 4; c++)
+      pops(c, 0, 0);
+    run(40);
+    for (int c = 4 * HOT; c < 4 * HOT + 4; c++)
+      if (missed_push[c] != 0 || missed_pop[c] != 0)
+        error($sformatf("saturation: victim core %0d missed %0d pushes and %0d pops in the windows", c, missed_push[c], missed_pop[c]));
+
+    // sends in the windows, from the thieves' pops
+    for (int w = 0; w < WINDOWS; w++)
+      for (int k = 0; k < window; k++)
+        sent[w][k] = 0;
+    sends = 0;
+    for (int k = 0; k < pop_log_count; k++) begin
+      int send;
+      id = pop_log_id[k % LOG_SIZE];
+      core = pop_log_core[k % LOG_SIZE];
+      if (core / 4 != HOT && sb_home[id] / 4 == HOT) begin
+        for (int w = 0; w < WINDOWS; w++) begin
+          send = pop_log_cycle[k % LOG_SIZE] - (core / 4 - HOT + 8) % 8 - SEND_LAG - window_start[w] - 1;
+          if (send >= 0 && send < window && !sent[w][send]) begin
+            sent[w][send] = 1;
+            sends = sends + 1;
+          end
+        end
+      end
+    end
+    for (int w = 0; w < WINDOWS; w++) begin
+      pattern = "";
+      for (int k = 0; k < window; k++)
+        pattern = {pattern, sent[w][k] ? "1" : "."};
+      $display("saturation: window %0d of %0d cycles from cycle %0d: %s", w, window, window_start[w], pattern);
+    end
+    rate = real'(sends) / real'(WINDOWS * window);
+    $display("saturation: %0d sends in %0d window cycles", sends, WINDOWS * window);
+    configure(BROADCAST, STEAL_THRESHOLD, 0);
+    wait_ingress(60);
+    drain(600);
+  endtask
+
+  task automatic test_saturation();
+    int depth;
+    real rate;
+    saturation_cold(depth);
+    saturation_warm(depth, rate);
+    $display("FIGURE steal_rate %0.3f", rate);
   endtask
 
   // Power virus
@@ -1978,12 +2153,57 @@ module wsf_fabric_tb;
   endtask
 
   // Ring contention at the victim's stop
-  task automatic test_ring();
+  localparam int MARK_INTERVAL = 300;
+  localparam int MARK_STEALS = 8;
+
+  // A broadcast, then at once a unicast of the same register to tile 0. The broadcast reaches
+  // tile 0 last on its loop, yet tile 0 must end with the unicast value.
+  task automatic broadcast_then_tile0(input string when);
+    for (int round = 0; round < 2; round++) begin
+      configure(BROADCAST, MONITOR_ENABLE, round);
+      configure(0, MONITOR_ENABLE, 1 - round);
+      wait_ingress(60);
+      watch_monitor(round ? 8'hFE : 8'h01, 20, when);
+    end
+  endtask
+
+  // Each tile's monitor_code changes while the queued configuration beats go in, and for 150 cycles after
+  int monitor_falls [0:7];
+  int monitor_rises [0:7];
+
+  task automatic count_monitor_changes(output int took);
     int last_byte [0:7];
-    int falls [0:7];
-    int rises [0:7];
+    int start;
+    for (int t = 0; t < 8; t++) begin
+      last_byte[t] = monitor_byte(t);
+      monitor_falls[t] = 0;
+      monitor_rises[t] = 0;
+    end
+    start = cycle;
+    took = -1;
+    while (took < 0 || cycle - took < 150) begin
+      step();
+      if (took < 0 && ((ingress_head == ingress_tail && !ingress_hold) || cycle - start >= 600))
+        took = cycle;
+      for (int t = 0; t < 8; t++) begin
+        if (monitor_byte(t) != last_byte[t]) begin
+          if (monitor_byte(t) == 8'h00)
+            monitor_falls[t] = monitor_falls[t] + 1;
+          else
+            monitor_rises[t] = monitor_rises[t] + 1;
+          last_byte[t] = monitor_byte(t);
+        end
+      end
+    end
+    took = took - start;
+    if (ingress_head != ingress_tail)
+      error("ring: configuration beats not accepted");
+  endtask
+
+  task automatic test_ring();
+    int first_steal;
+    int took;
     int sent;
-    int stall;
     start_reset(6);
     quiet();
 
@@ -2000,11 +2220,6 @@ module wsf_fabric_tb;
     for (int t = 2; t < 8; t++)
       configure(t, STEAL_THRESHOLD, 1);
     wait_ingress(60);
-    for (int t = 0; t < 8; t++) begin
-      last_byte[t] = monitor_byte(t);
-      falls[t] = 0;
-      rises[t] = 0;
-    end
 
     // A then B to the same register of the victim, twice, then a broadcast and unicasts after it
     ingress_stall_max = 0;
@@ -2016,78 +2231,100 @@ module wsf_fabric_tb;
     configure(BROADCAST, MONITOR_ENABLE, 0);
     for (int t = 1; t < 8; t++)
       configure(t, MONITOR_ENABLE, 1);
-    sent = cycle;
-    while ((ingress_head != ingress_tail || ingress_hold) && cycle - sent < 600) begin
-      step();
-      for (int t = 0; t < 8; t++) begin
-        if (monitor_byte(t) != last_byte[t]) begin
-          if (monitor_byte(t) == 8'h00)
-            falls[t] = falls[t] + 1;
-          else
-            rises[t] = rises[t] + 1;
-          last_byte[t] = monitor_byte(t);
-        end
-      end
-    end
-    for (int i = 0; i < 150; i++) begin
-      step();
-      for (int t = 0; t < 8; t++) begin
-        if (monitor_byte(t) != last_byte[t]) begin
-          if (monitor_byte(t) == 8'h00)
-            falls[t] = falls[t] + 1;
-          else
-            rises[t] = rises[t] + 1;
-          last_byte[t] = monitor_byte(t);
-        end
-      end
-    end
-    $display("ring: configuration stream took %0d cycles, longest ingress wait %0d", cycle - sent - 150, ingress_stall_max);
-    if (ingress_head != ingress_tail)
-      error("ring: configuration beats not accepted");
+    count_monitor_changes(took);
+    $display("ring: configuration stream took %0d cycles, longest ingress wait %0d", took, ingress_stall_max);
     if (ingress_stall_max > 64)
       error($sformatf("ring: ingress waited %0d cycles behind the victim's stop", ingress_stall_max));
     expect_monitor(8'hFE, "after A then B and the broadcast");
     // tile 0: A0 B1 A1 B0, broadcast 0: one fall, one rise, one fall
-    if (falls[0] != 2 || rises[0] != 1)
-      error($sformatf("ring: tile 0 monitor fell %0d and rose %0d times, 2 and 1 expected", falls[0], rises[0]));
+    if (monitor_falls[0] != 2 || monitor_rises[0] != 1)
+      error($sformatf("ring: tile 0 monitor fell %0d and rose %0d times, 2 and 1 expected", monitor_falls[0], monitor_rises[0]));
     for (int t = 1; t < 8; t++)
-      if (falls[t] != 1 || rises[t] != 1)
-        error($sformatf("ring: tile %0d saw the broadcast %0d times and its own write %0d times", t, falls[t], rises[t]));
+      if (monitor_falls[t] != 1 || monitor_rises[t] != 1)
+        error($sformatf("ring: tile %0d saw the broadcast %0d times and its own write %0d times", t, monitor_falls[t],
+                        monitor_rises[t]));
     if (stolen_total() == 0)
       error("ring: nothing stolen from the victim");
 
-    // a broadcast, then at once a unicast of the same register to tile 0: the broadcast
-    // reaches tile 0 last on its loop, yet tile 0 must end with the unicast value
-    for (int round = 0; round < 2; round++) begin
-      configure(BROADCAST, MONITOR_ENABLE, round);
-      configure(0, MONITOR_ENABLE, 1 - round);
-      wait_ingress(60);
-      watch_monitor(round ? 8'hFE : 8'h01, 20, "ring: broadcast then unicast to tile 0");
-    end
+    broadcast_then_tile0("ring: broadcast then unicast to tile 0 under load");
     configure(BROADCAST, STEAL_THRESHOLD, 0);
     configure(BROADCAST, MONITOR_ENABLE, 1);
     wait_ingress(60);
     drain(600);
 
-    // Every probe to tile 7 from tiles 0 to 4 and every answer from tile 7 to tile 6 crosses
-    // the link into stop 6, and tile 7 answers one a cycle, so that link stays full. Tile 5
-    // probes tile 0 and wins a slot at stop 6 only through its reservation mark. Tile 5
-    // stole 37 here on the RTL and 21 with stop 6 unable to mark, so 30 is asked for.
+    // Tiles 1 to 4 probe tile 7, which holds nothing and refuses one probe a cycle, so the
+    // link into stop 6 carries a probe for tile 7 in every cycle. Tile 6 does not probe, so no
+    // flit leaves the ring at stop 6, and tile 5, which probes tile 0, enters there only
+    // through stop 6's mark. MARK_STEALS is derived in the design specification.
     for (int c = 0; c < 4; c++)
       load_core(c, 12);
     wait_all_pushes(100);
     configure(BROADCAST, VICTIM_MODE, 1);
     configure(BROADCAST, FIXED_VICTIM, 7);
     configure(5, FIXED_VICTIM, 0);
+    configure(6, PROBE_ENABLE, 0);
     all_pops(-1, 100);
     for (int c = 0; c < 4; c++)
       pops(c, 0, 0);
     reset_statistics();
     configure(BROADCAST, STEAL_THRESHOLD, 1);
-    wait_ingress(300);
-    $display("ring: tile 5 stole %0d from tile 0 across a full link", stolen_in_tile(5));
-    if (stolen_in_tile(5) < 30)
-      error($sformatf("ring: tile 5 stole %0d descriptors from tile 0 while its link was full, at least 30 expected", stolen_in_tile(5)));
+    wait_ingress(0);
+    sent = cycle;
+    while (stolen_in_tile(5) == 0 && cycle - sent < 300)
+      step();
+    if (stolen_in_tile(5) == 0)
+      error("ring: tile 5 stole nothing from tile 0 within 300 cycles while its link was full");
+    else begin
+      first_steal = stolen_in_tile(5);
+      run(MARK_INTERVAL);
+      $display("ring: tile 5 stole %0d from tile 0 in %0d cycles after its first, with its link full",
+               stolen_in_tile(5) - first_steal, MARK_INTERVAL);
+      if (stolen_in_tile(5) - first_steal < MARK_STEALS)
+        error($sformatf("ring: tile 5 stole %0d descriptors from tile 0 in %0d cycles through stop 6's mark, at least %0d expected",
+                        stolen_in_tile(5) - first_steal, MARK_INTERVAL, MARK_STEALS));
+    end
+    configure(BROADCAST, STEAL_THRESHOLD, 0);
+    configure(6, PROBE_ENABLE, 15);
+    wait_ingress(60);
+    drain(600);
+
+    // The same with the ring idle, so that the unicast is offered in the first cycle the
+    // hold-back allows and reaches tile 0 one cycle after the broadcast
+    broadcast_then_tile0("ring: broadcast then unicast to tile 0 on an idle ring");
+
+    // Configuration under contention at stop 0. Every other tile probes tile 2, which holds
+    // nothing, so the link into stop 0 carries probes for tile 2 and refusals for tiles 0 and 1,
+    // and tile 7's probes compete with the decoder for stop 0's slots.
+    configure(BROADCAST, MONITOR_ENABLE, 1);
+    configure(BROADCAST, VICTIM_MODE, 1);
+    configure(BROADCAST, FIXED_VICTIM, 2);
+    all_pops(-1, 100);
+    configure(BROADCAST, STEAL_THRESHOLD, 1);
+    wait_ingress(60);
+    for (int round = 0; round < 2; round++) begin
+      configure(4, MONITOR_ENABLE, 0);
+      configure(0, MONITOR_ENABLE, 0);
+      configure(BROADCAST, MONITOR_ENABLE, 1);
+      configure(0, MONITOR_ENABLE, 0);
+      configure(4, MONITOR_ENABLE, 0);
+      configure(BROADCAST, MONITOR_ENABLE, 0);
+      configure(4, MONITOR_ENABLE, 1);
+      configure(0, MONITOR_ENABLE, 1);
+      count_monitor_changes(took);
+      $display("ring: configuration stream under contention at stop 0 took %0d cycles", took);
+      expect_monitor(8'h11, "ring: configuration under contention at stop 0");
+      // tiles 0 and 4 go 0 1 0 0 1 from 1, the others see only the broadcasts, 1 then 0, from
+      // 1 in the first round and from 0 in the second
+      for (int t = 0; t < 8; t++) begin
+        int falls;
+        int rises;
+        falls = (t == 0 || t == 4) ? 2 : 1;
+        rises = (t == 0 || t == 4) ? 2 : round;
+        if (monitor_falls[t] != falls || monitor_rises[t] != rises)
+          error($sformatf("ring: tile %0d monitor fell %0d and rose %0d times under contention, %0d and %0d expected", t,
+                          monitor_falls[t], monitor_rises[t], falls, rises));
+      end
+    end
 
     configure(BROADCAST, STEAL_THRESHOLD, 0);
     configure(BROADCAST, MONITOR_ENABLE, 1);
@@ -2278,6 +2515,7 @@ module wsf_fabric_tb;
     ingress_auto_atomic = 0;
     ingress_stall = 0;
     ingress_stall_max = 0;
+    ingress_bounded = 1;
     window_open = 0;
     window_cores = 0;
     next_id = 1;
