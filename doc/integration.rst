@@ -4,69 +4,25 @@ Juliet-WSF integration notes
 
 Juliet-WSF is delivered as one hard block, ``wsf_fabric``, that holds eight placements of the
 hardened tile ``wsf_tile`` and the fabric's own logic. The tile is 83.70 um square, and the block
-is 394.85 x 189.54 um. It has one clock, one reset and no
-macros other than the tile and the process and droop monitor inside each tile. The block uses
-every layer up to M9 (signals up to M7, power on M8 and M9), so nothing of the chip is routed over
-it.
+is 394.85 x 189.54 um (74,839 um\ :sup:`2`). It has one clock, one reset and no macros other than
+the tile and the process and droop monitor inside each tile. The block uses every layer up to M9
+(signals up to M7, power on M8 and M9), so nothing of the chip is routed over it.
 
 The design and its derivations are in the Juliet-WSF design specification, and the ports,
 registers and reset behaviour in the Juliet-WSF interface specification. These notes cover what
-chip assembly needs.
+chip assembly needs. Figures marked as measured come from the run named in the README's targets
+table.
 
 
-Views
-=====
+Placing the block
+=================
 
-The views are built from the repository by ``make signoff``, at the module default of
-``DEQUE_DEPTH``. The tile's views come from a signed-off tile. The fabric's are routed and timed
-clean but not signed off, and the README lists what is still open.
+The block is placed as one macro in orientation R0, since a mirrored block would swap the rails of its bumps. Its pins are on the
+west, north and south edges only, so the east edge can abut other logic. The lower row of tiles
+(T0 to T3, west to east) faces the south edge and the upper row (T4 at the east end to T7 at the
+west end) faces the north edge, and each tile's core ports lie on the edge next to it.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 50
-
-   * - View
-     - Levels
-     - Notes
-   * - GDS
-     - fabric, tile
-     - the fabric GDS contains the tile's
-   * - Verilog netlist
-     - fabric, tile
-     - final, with scan chains stitched
-   * - LEF abstract
-     - fabric, tile
-     - the tile's obstructions on M3 to M6 stop 0.1 um inside its edges, and its own shapes in
-       that band are drawn as they are in its GDS
-   * - Liberty timing model
-     - fabric, tile
-     - one for each corner (SS at 0.63 V and 100 C, TT, FF), each written in a session of its own.
-       An input's setup is a table over the edge at the pin (0, 50, 100, 200 and 400 ps; about
-       22 ps more at 100 ps than at an ideal edge into a ring input at SS); hold is the value at
-       an ideal edge, the largest. The tile's input pins carry their wire to the input buffer,
-       7.6 fF on average. On the fabric the views read a ring path into a tile 26 ps better than
-       flat timing did; keep a setup margin of 30 ps on paths into the tile, or time flat
-   * - SPEF
-     - fabric, tile
-     - one for each corner
-   * - SDC
-     - fabric
-     - modes ``func`` and ``shift``
-   * - power-virus activity
-     - fabric
-     - from the workload run of the testbench
-   * - static IR maps
-     - fabric, tile
-     - at 1.25 times the virus power
-   * - monitor black box
-     - tile
-     - LEF, Liberty and simulation model of ``wsf_monitor``
-
-
-Pins
-====
-
-.. list-table::
+.. list-table:: Pins by edge
    :header-rows: 1
    :widths: 40 15 45
 
@@ -81,7 +37,7 @@ Pins
      - T4 at the east end, T7 at the west end
    * - ``clk``
      - west
-     - at the central channel
+     - at the central channel, about 95 um up the edge
    * - ``rst_n``, ``ingress_*``, ``fabric_idle``, ``monitor_alarm``, ``monitor_code``
      - west
      -
@@ -89,30 +45,9 @@ Pins
      - west
      -
 
-The core ports have 560 ps of input and output delay and the ingress port 450 ps, at 893 MHz,
-with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load assumed at every port. Each core port is
-registered inside its tile behind one port buffer of the fabric, and every output of the block
-comes from a register.
-
-
-Clock
-=====
-
-``clk`` enters on the west edge at the central channel, about 95 um up the edge. It runs unloaded to the block's centre and from there through an H-tree to the eight
-tiles, whose clock pins are held within 10 ps of each other. The fabric's own flops are balanced
-to the tiles' mean insertion delay at their port registers, and the port budgets are counted
-from that arrival. The chip's clock tree should therefore clock the cores' port registers at the
-fabric's insertion delay, which is to be measured.
-
-The block runs at 893 MHz in mode ``func`` and at 100 MHz in mode ``shift``.
-
-
-Power
-=====
-
-The supply pins are VDD and VSS on M9 vertical straps, which run at a pitch of a few microns
-across the whole block. The C4 bumps sit on a 50 um grid centred on the block, eight columns by
-four rows, alternating VDD and VSS in both directions, so 16 bumps serve each rail.
+The C4 bumps sit on a 50 um grid centred on the block, eight columns by four rows, alternating VDD
+and VSS in both directions, so 16 bumps serve each rail. The abstract carries them as 16 um pads on
+the Pad layer.
 
 .. list-table:: Bump grid
    :header-rows: 1
@@ -127,10 +62,46 @@ four rows, alternating VDD and VSS in both directions, so 16 bumps serve each ra
    * - pad modelled
      - 16 um, as source points on the M9 straps under it
 
-The static IR limit of 3% a rail at 1.25 times the virus power is counted from the bumps. The
-block's grid takes 1.8% and each tile's 0.6% at the virus power itself. Drop in the package and
-above the bumps is outside that budget. The virus power is estimated at 15 to 20 mW a tile at TT,
-and its real figure is to be measured.
+
+Supply
+======
+
+The block has one supply, VDD and VSS at 0.70 V (0.63 V at the SS corner). The supply pins are
+vertical M9 straps at a pitch of a few microns across the whole block, joined to M8 straps below
+them, and the bumps land on the M9 straps. Nothing else may connect to the grid. Drop in the
+package and above the bumps is outside the block's budget.
+
+The static IR limit is 3% a rail at 1.25 times the power-virus power, counted from the bumps. The
+block's own grid takes 1.8% and each tile's 0.6% at the virus power. The measured drops are in the
+README and in the IR maps of the hand-off.
+
+
+Clock
+=====
+
+``clk`` enters on the west edge at the central channel. It runs unloaded to the block's centre
+and from there through an H-tree to the eight tiles, whose clock pins are held within 10 ps of
+each other. The fabric's own flops are balanced to the tiles' mean insertion delay at their port
+registers, and the port budgets are counted from that arrival. The chip's clock tree should
+therefore clock the cores' port registers and the classifier's stream registers at the insertion
+delay below.
+
+.. list-table:: Insertion delay from ``clk`` (measured, extracted)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - To
+     - SS
+     - FF
+   * - the tiles' clock pins
+     - @@PIN_SS@@
+     - @@PIN_FF@@
+   * - the port registers, mean
+     - @@REG_SS@@
+     - @@REG_FF@@
+
+The block runs at 893 MHz (1.1198 ns) in mode ``func`` and at up to 100 MHz in mode ``shift``,
+both on ``clk``.
 
 
 Reset
@@ -141,31 +112,67 @@ stay low for at least 4 clock periods with the clock running. It is synchronized
 and reaches every flop as a synchronous reset, so the clock must run for the reset to act. The
 handshake outputs (``core_push_ready``, ``core_pop_valid``, ``ingress_tready``) go low at the
 fourth clock edge after the reset is first sampled and can rise again at the fifth edge after it
-is first sampled high, so the first push can be accepted six cycles after ``rst_n`` rises. The edge-by-edge behaviour is in the interface specification, section
-Reset.
+is first sampled high, so the first push can be accepted six cycles after ``rst_n`` rises. The
+edge-by-edge behaviour is in the interface specification, section Reset.
+
+
+Port budgets
+============
+
+Every budget counts from the mean clock arrival at the block's registers. Each port is assumed to
+be driven by a ``BUFx2_ASAP7_75t_R`` and to carry a 5 fF load. Every output of the block comes from
+a register, and every input goes to a register inside the block behind one port buffer.
+
+.. list-table:: Budgets in mode ``func`` (input and output delay outside the block)
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Interface
+     - Delay
+     - Notes
+   * - ``core_push_*``, ``core_pop_*``
+     - 560 ps
+     - both directions, at 893 MHz
+   * - ``ingress_tvalid``, ``ingress_tuser``, ``ingress_tdata``, ``ingress_tready``
+     - 450 ps
+     - AXI4-Stream from the packet classifier
+   * - ``fabric_idle``, ``monitor_alarm``, ``monitor_code``
+     - 500 ps
+     - registered status outputs
+   * - ``rst_n``, ``scan_en``
+     - 500 ps
+     - ``rst_n`` enters a two-flop synchronizer
+   * - ``scan_in``, ``scan_out``
+     - 100 ps
+     - held still in ``func``; 2 ns at the shift clock in ``shift``
+
+In mode ``shift`` the core and ingress ports only need to hold still, and they carry 2 ns.
 
 
 Scan
 ====
 
 The block has 34 scan chains, all on the west edge. Chain 4t+c is chain c of tile t, and chains
-32 and 33 hold the fabric's own flops. In the current placements a tile chain holds 1,244 flops
-and each of the fabric's own chains 1,061. Shift runs at up to 100 MHz with ``scan_en`` held at 1, which also opens the
-clock gate of every deque. Capture runs with ``scan_en`` at 0 and is covered by the ``func``
-timing. The chains are stitched in placement order, so their order is known only from the final
-netlist.
+32 and 33 hold the fabric's own flops. A tile chain holds @@TILE_CHAIN@@ flops and each of the
+fabric's own chains @@FABRIC_CHAIN@@. Shift runs on ``clk`` at up to 100 MHz with ``scan_en``
+held at 1, which also opens the clock gate of every deque. Capture runs with ``scan_en`` at 0 and
+is covered by the ``func`` timing. The chains are stitched in placement order, so their order is
+known only from the final netlist. ASAP7's scan flop has only an inverting output, so each chain
+inverts between flops, and the scan patterns must allow for it.
 
 
 Monitor keep-out
 ================
 
 Each tile holds one ``wsf_monitor`` (8 x 8 um) in its northeast corner, instantiated in the tile
-netlist and placed fixed there. Its keep-out obstructs M1 to M6. The monitor is a black box, so
-its own layout is not part of the tile's GDS and is merged at chip assembly. Its view gives signal
-pins on M4 at its west side, and VDD and VSS bars on M6 across its width, on which the tile grid
-connects it. Its outputs are registered on ``clk`` inside it, and they reach the block's ports
-``monitor_alarm`` (bit t) and ``monitor_code`` (bits [8t+7:8t]) two cycles after the monitor
-drives them. ``enable`` follows the tile register ``MONITOR_ENABLE`` (1 after reset).
+netlist and placed fixed there. Its keep-out obstructs M1 to M6, in the tile's abstract and, in the
+block, during routing as well, so no wire of the block enters it. The monitor is a black box, so
+its own layout is not part of either GDS, and the DPU must drop the monitor's layout into each
+keep-out at chip assembly. Its view gives signal pins on M4 at its west side, and VDD and VSS bars
+on M6 across its width, on which the tile grid connects it. Its outputs are registered on ``clk``
+inside it, and they reach the block's ports ``monitor_alarm`` (bit t) and ``monitor_code`` (bits
+[8t+7:8t]) two cycles after the monitor drives them. ``enable`` follows the tile register
+``MONITOR_ENABLE`` (1 after reset).
 
 The upper row is rotated 180 degrees, so its keep-outs land in the southwest corner of each
 placement. All eight face the central channel.
@@ -178,26 +185,144 @@ placement. All eight face the central channel.
      - x (um)
      - y (um)
    * - T0
-     - 87.8 to 95.8
-     - 80.8 to 88.8
+     - 87.80 to 95.80
+     - 80.84 to 88.84
    * - T1
-     - 183.3 to 191.3
-     - 80.8 to 88.8
+     - 183.41 to 191.41
+     - 80.84 to 88.84
    * - T2
-     - 279.2 to 287.2
-     - 80.8 to 88.8
+     - 279.03 to 287.03
+     - 80.84 to 88.84
    * - T3
-     - 374.6 to 382.6
-     - 80.8 to 88.8
+     - 374.64 to 382.64
+     - 80.84 to 88.84
    * - T4
-     - 299.0 to 307.0
-     - 100.7 to 108.7
+     - 299.08 to 307.08
+     - 100.84 to 108.84
    * - T5
-     - 203.6 to 211.6
-     - 100.7 to 108.7
+     - 203.46 to 211.46
+     - 100.84 to 108.84
    * - T6
-     - 107.7 to 115.7
-     - 100.7 to 108.7
+     - 107.84 to 115.84
+     - 100.84 to 108.84
    * - T7
-     - 12.2 to 20.2
-     - 100.7 to 108.7
+     - 12.18 to 20.18
+     - 100.84 to 108.84
+
+
+Views
+=====
+
+``make handoff`` builds the views into ``build/handoff/`` after ``make signoff``, from the
+signed-off layouts and from the netlists and parasitics that the sign-off itself timed. Nothing
+there is committed. ``MANIFEST`` lists every file with its size and SHA-256 and the commit it was
+built from, says whether the tree was clean, and records each level's sign-off verdict once it has
+checked that the sign-off's inputs are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - View
+     - ``wsf_tile``
+     - ``wsf_fabric``
+   * - GDS
+     - the routed tile with its filler and decap cells
+     - the block with the eight tiles merged in, which streams on its own
+   * - LEF abstract
+     - pins, obstructions on M1 to M6, and the monitor's outline obstructed on M1 to M6
+     - pins on the west, north and south edges, M1 to M7 obstructed over the whole block, VDD and
+       VSS as the M8 and M9 straps and as 32 bump pads of 16 um on Pad
+   * - Liberty
+     - SS, TT and FF
+     - SS, TT and FF, with the tiles timed through their own views
+   * - Verilog netlist
+     - with and without physical cells
+     - the same, with the tiles as instances
+   * - SPEF
+     - SS, TT and FF
+     - SS, TT and FF
+   * - SDC
+     - ``func`` and ``shift``
+     - ``func`` and ``shift``
+   * - power-virus activity
+     - SAIF of the routed tile
+     - SAIF of the block with all eight tiles
+   * - static IR maps
+     - VDD and VSS over the tile's own pins
+     - VDD and VSS from the bumps, and the sum at each tile placement
+
+Each Liberty view is written in an OpenSTA session of its own for its corner, with the clock as
+the only constraint. Setup and hold at an input are tables over the edge at the pin (0 to 400 ps).
+A clock-to-output arc is a table over the load outside the block (1.44 to 368.64 fF) of the
+arrival and slew measured at the pin, the block's own wire included, so output pins carry no
+capacitance. The views carry no on-chip variation: the chip's derates apply to their delay arcs,
+and the chip should derate their setup and hold checks as well (``set_timing_derate
+-cell_check``) or time the block flat. A clock-to-output arc holds the latest arrival only, so hold
+at a block output read through the view is optimistic by the spread between the earliest and the
+latest arrival (up to 33 ps at SS and 18 ps at FF on the run of 86a89cd, at ``fabric_idle``): time
+hold flat or keep that margin. An input pin is a lumped capacitance, so with a
+``BUFx2_ASAP7_75t_R`` driving it the view reads block inputs up to 4.8 ps off the netlist.
+
+The kit has one set of extraction rules, so the three SPEF files hold the same values. Each SDC
+names the register that its port budgets count from, so it needs no helper script.
+
+Every view is checked when it is built:
+
+- Liberty: every port of each level is timed through its view and through its netlist with SPEF at
+  SS, TT and FF, with an 80 ps edge at each input and 5 fF at each output. Setup and hold at
+  inputs, setup at outputs and hold at outputs (at the latest arrival) must agree within 3 ps. The
+  table of the run is ``build/handoff/checks/LEVEL_views.txt``.
+- GDS: one top cell, every cell defined and holding shapes apart from ``wsf_monitor``, every kit
+  cell as the kit has it, and eight placements of ``wsf_tile`` whose cells match the tile's own
+  GDS cell by cell.
+- LEF: one pin for each port bit of the netlist, each on one edge, with the obstructions and
+  supply shapes above, read back by OpenROAD.
+- SDC: read back and written again, it must come out the same with the same worst slacks.
+
+The tile's views that the block's own flow and sign-off use (``build/wsf_tile/views``) are written
+differently: their setup and hold arcs carry the growth of each input's requirement under the 5%
+derates, since the block's timer derates only a view's delay arcs, and hold is the value at an
+ideal edge. They are meant for the block's closure and are not handed off.
+
+
+Power-virus activity
+====================
+
+The activity of the power virus (the testbench's ``workload`` case) is delivered as SAIF for each
+level: ``activity/wsf_tile.saif`` for the routed tile (instance ``u_tile0``) and
+``activity/wsf_fabric.saif`` for the block with its eight tiles, all simulated as gates in Icarus
+from the platform's cell models. The file covers the bench's measuring window only, and
+``activity/window.txt`` gives its start, end and cycle count. Every pin of every cell is listed.
+OpenSTA reads the files with ``read_saif -scope wsf_fabric_tb/dut/u_tile0`` (tile) or ``-scope
+wsf_fabric_tb/dut`` (block, with the tiles linked as netlists), and annotates 99.99% of the pins at
+both levels (``activity/annotation.txt``). The pins left over are the unconnected outputs of the
+clock tree's dummy loads. ``activity/toggle_rates.csv`` gives the toggle rates of the clock gates,
+the deque entries and the ring.
+
+The sign-off run does not read these files. Its power check simulates the same workload on the
+final netlist over the whole run, sets every pin's activity and computes power with the TT
+parasitics, and at the block level each tile counts with its own run's power. The IR check uses
+that per-instance power as its currents. The implementation flow reads no activity.
+
+Static IR maps
+==============
+
+``build/handoff/ir`` holds static IR drop maps at 1.25 times the virus power (TT, 0.70 V): the tile
+over its own pins, the block from its bumps, and their sum at each tile placement, for VDD and
+VSS. Each map comes as a CSV and as a PNG with its colour scale and the worst point marked, and
+``ir.txt`` lists the worst point of each map and the sum at every placement.
+
+
+What is estimated
+=================
+
+- The monitor is a black box with an estimated view (8 x 8 um, its pins and supply bars). Its
+  timing and power in the tile come from that view.
+- The bumps are modelled as 16 um pads on the M9 straps. The package, the bumps' own resistance
+  and the chip grid above them are not modelled.
+- The power virus's activity comes from gate-level simulation without delays, so glitches are not
+  counted. LVT and SLVT cells run through the RVT cell models.
+- ASAP7 has no LVS deck. The sign-off traced the GDS's metal and vias to the cells' pins and
+  extracted no device.
+- The three SPEF corners share one set of extraction rules.

@@ -33,7 +33,7 @@ set margin $::env(TILE_CORE_MARGIN)
 set side $::env(TILE_DIE_SIDE)
 set core_side [expr {$side - 2 * $margin}]
 set utilization [expr {($cell_area + $macro_area) / ($core_side * $core_side)}]
-puts "\[INFO TILE-1\] scan cell area [format %.1f $cell_area] um2, monitor [format %.1f $macro_area] um2, core [format %.2f $core_side] um, die [format %.2f $side] um, utilization [format %.1f [expr {100 * $utilization}]]% (target [expr {100 * $::env(TILE_UTILIZATION)}]%)"
+puts "\[INFO TILE-1\] scan cell area [format %.1f $cell_area] um2, monitor [format %.1f $macro_area] um2, core [format %.2f $core_side] um, die [format %.2f $side] um, utilization [format %.1f [expr {100 * $utilization}]]% (target [format %.0f [expr {100 * $::env(TILE_UTILIZATION)}]]%)"
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $side $side] \

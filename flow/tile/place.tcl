@@ -34,6 +34,33 @@ tile_hold_port_nets
 global_placement -timing_driven -routability_driven -density $::env(TILE_PLACE_DENSITY) -skip_io
 tile_release_columns
 
+# Port buffers at their pins
+# Global placement pulls a port buffer toward its register, and a register that follows its loads
+# across the tile (ring_in's payload register, drawn to the pop ports in the deque columns) left a
+# port net 70 um long with a 351 ps edge at SS. A buffer more than 10 um from its pin goes to the
+# pin, and repair_design then buffers the net behind it.
+proc at_pin {inst bterm} {
+  set core [$::block getCoreArea]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || ![$net isDoNotTouch] || [$net getITermCount] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set box [$inst getBBox]
+  if {abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin]) <= 10 * $dbu} continue
+  at_pin $inst $bterm
+  incr moved
+}
+puts "\[INFO TILE-18\] $moved port buffers moved to their pins"
+
 # Scan chains by location
 # Flops are split by x into balanced stripes, one chain each. A chain climbs the west half of its stripe
 # and comes down the east half, so both of its ends lie near the south edge.
@@ -101,12 +128,7 @@ proc buffer_scan_port {bterm} {
     set outer $inner
   }
   $outer setDoNotTouch 1
-  set core [$::block getCoreArea]
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
-  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  at_pin $buffer $bterm
 }
 
 set flops {}
