@@ -14,11 +14,11 @@ picture where the layout was the subject.
      - records
    * - ``wsf_tile/``
      - first synthesis and the deque depth, placed trial, monitor grid, placement repair, clock
-       tree, global-route congestion, routed tile, first whole sign-off run, closure
+       tree, global-route congestion, routed tile, first whole sign-off run, closure, repeatability
    * - ``wsf_fabric/``
-     - placement on the real tile abstract, clock tree, routing, closure
+     - placement on the real tile abstract, clock tree, routing, closure, planned ring links
    * - ``bench/``
-     - steal saturation and the virus figures
+     - steal saturation and the virus figures, the ring change that closed the steal rate
    * - ``model/``
      - the protocol models and what they found
 

@@ -68,3 +68,71 @@ reservation rules; that needs four or more stops. There is no liveness search, w
 slowly after the state search; freedom from deadlock rests on the bounded inject wait, on no flit
 being displaced twice, on every eject being accepted and on rumur's deadlock check. Thresholds,
 probe enables, the flow table, reset and the fixed victim mode are not modelled.
+
+After the ring change
+---------------------
+
+The neighbour eject register and the free slot marks (see the record Ring change for the steal
+rate) changed the ring model's stop rules, and a third model was added for the slots. The slot
+model holds four stops with free traffic, and the 16-cycle wait bound scaled to 1, at which marks
+reach three stops at once. Its tiles take every flit ejected to them, so the eject registers are
+not modelled. ``make model`` runs it in a second setting as well, in which the decoder may load a
+unicast or a broadcast in any cycle after its last flit was taken and every tile sends as far round
+the ring as it can. ``make model-faults`` now plants 30 broken rules. The runs below are on the
+model sources of commit eadffa2, which are unchanged at bcecace, with two threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - time
+   * - ring, configuration setting
+     - 1,849,714
+     - 4,859,687
+     - 133 s
+   * - ring, steal setting
+     - 42,136
+     - 77,880
+     - 3 s
+   * - slots, free traffic
+     - 2,946,006
+     - 4,650,951
+     - 20 s
+   * - slots, decoder setting
+     - 10,216,943
+     - 15,093,533
+     - 67 s
+   * - deque
+     - 259,812
+     - 5,414,364
+     - 18 s
+
+All 30 faults were caught on their properties, in 8 min 51 s at one thread each. Two of them are
+covers turned into assertions, so they show that the case is reached:
+
+.. code-block:: text
+
+   slots fault 5:   Assertion failed: ... cover-three-marks: three stops hold marks
+   slots fault 9:   Assertion failed: ... cover-marked-fill: a flit entered a slot marked by another stop
+   ring fault 13:   Assertion failed: ... cover-neighbour: a ring flit and a neighbour flit reach one tile
+
+Marks at three stops are reached in 6 cycles, and the mark-return, reservation and wait
+properties hold there. The wait limits are those of the interface specification, section Slot
+marks, scaled to four stops and a bound of 1 (8 cycles at stops 1 to 3 and 16 at stop 0, in
+place of 31 and 47).
+
+The slot model found one design fault. With the decoder offering its flit only in every other
+cycle, as before the change, its unicast at stop 0 waited 17 cycles against the scaled limit of 16
+(decoder setting, fault 8). Every slot reaches stop 0 on the same parity in a loop of 8 (of 4 in
+the model), so such a flit can use only half of the slots, and the count of marks that bounds the
+wait no longer holds. The decoder now offers its flit in every cycle until it is taken. The ring
+model's configuration order property fails when the tile 0 hold-back after a broadcast is one cycle
+short (fault 14), which confirms the hold-back of design review finding D3 as cycle c+9. The first
+slot model gave a contested slot at stop 0 to the side without the priority, and tile 7 starved.
+That was an error in the model, which was fixed, and the RTL was right.
+
+The slot model leaves out flit kinds and payloads, the tile 0 hold-back and reset, which the ring
+model covers or which only remove traffic. The ring model still never sets a mark, since at three
+stops no flit waits 2 cycles for a slot.
