@@ -8,8 +8,11 @@ set block [ord::get_db_block]
 # Swaps
 # They are made before the global router is loaded, since its callbacks drop the wires of every net
 # on a swapped cell.
+# The resizer's Vt round can also trade a buffer for a wider one (BUFx6f for BUFx12f): such a cell
+# is legalized and routed again like a new one.
 set stream [open $build/eco/swaps.txt]
 set count 0
+set resized {}
 foreach line [split [string trim [read $stream]] \n] {
     if {$line eq ""} continue
     lassign $line name was master
@@ -18,11 +21,12 @@ foreach line [split [string trim [read $stream]] \n] {
     if {[[$inst getMaster] getName] ne $was} { error "eco: $name is [[$inst getMaster] getName], not $was" }
     set cell [[ord::get_db] findMaster $master]
     if {$cell eq "NULL"} { error "eco: no master $master" }
+    if {[$cell getWidth] != [[$inst getMaster] getWidth]} { lappend resized $inst }
     $inst swapMaster $cell
     incr count
 }
 close $stream
-puts "eco: $count cells swapped"
+puts "eco: $count cells swapped, [llength $resized] of them to a wider or narrower cell"
 
 # M3 strips inside the tiles' west and east edges for the routers, as in the route stage
 set strip [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
@@ -63,24 +67,27 @@ set added [lmap inst [$block getInsts] { if {[dict exists $cells [$inst getName]
 puts "eco: [llength $added] cells added"
 report_corners "hold buffers"
 
-# The new cells are legalized with every other cell held where it is
+# The new and resized cells are legalized with every other cell held where it is
 set held {}
+set moving {}
+foreach inst $resized { dict set moving [$inst getName] 1 }
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells [$inst getName]] && ![dict exists $moving [$inst getName]]} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
 }
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
+check_placement -verbose
 
-# Wires of every net on a new cell are routed again
+# Wires of every net on a new or resized cell are routed again
 proc unroute {net} {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 set touched {}
-foreach inst $added {
+foreach inst [concat $added $resized] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
@@ -96,7 +103,7 @@ global_route -end_incremental -congestion_iterations 50
 # on nets that the ECO had not touched: the wires of those nets are taken up too, and the route runs
 # again.
 set attempts 0
-if {[llength $added]} {
+if {[llength $added] || [llength $resized]} {
     while 1 {
         incr attempts
         utl::teeStringBegin
