@@ -56,9 +56,8 @@ source $env(FABRIC_FLOW)/ring_report.tcl
 report_ring_links "routed"
 
 # Hold buffers
-# Extracted, hold at FF came out 12 ps under the margin that the tree and global route repair to,
-# on paths into the tiles' ring and core pins. Buffers are added where it is tightest, to a margin
-# of 15 ps.
+# Extracted, hold at FF comes out 7 to 14 ps, short of the 20 ps that the tree and global route
+# repair to. Buffers are added where it is tightest, to a margin of 15 ps.
 set cells {}
 foreach inst [$block getInsts] { dict set cells [$inst getName] 1 }
 global_route -start_incremental
@@ -111,7 +110,7 @@ if {[llength $added] || [llength $resized]} {
         set log [utl::teeStringEnd]
         if {!$failed} break
         set pins [concat [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have} $log] \
-            [regexp -all -inline -line {DRT-0073\] No access point for (\S+?)\.? } $log]]
+            [regexp -all -inline -line {DRT-0073\] No access point for (\S+?)\.?(?: |$)} $log]]
         set pins [lmap {match pin} $pins { set pin }]
         if {![llength $pins] || $attempts == 4} { error "eco: detailed route, attempt $attempts: $message" }
         set nets {}
