@@ -86,7 +86,11 @@ registers, and the port budgets are counted from that arrival. The chip's clock 
 therefore clock the cores' port registers and the classifier's stream registers at the insertion
 delay below.
 
-.. list-table:: Insertion delay from ``clk`` (measured, extracted)
+The figures below come from the sign-off extraction of the run of 86a89cd (record 11 of the
+fabric), before the ring change. The register figure adds the tile's own tree, 205 ps at SS and
+126 ps at FF, to the pin arrival.
+
+.. list-table:: Insertion delay from ``clk`` (extracted)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -94,11 +98,11 @@ delay below.
      - SS
      - FF
    * - the tiles' clock pins
-     - @@PIN_SS@@
-     - @@PIN_FF@@
+     - 300 to 303 ps
+     - 179 to 186 ps
    * - the port registers, mean
-     - @@REG_SS@@
-     - @@REG_FF@@
+     - about 507 ps
+     - about 309 ps
 
 The block runs at 893 MHz (1.1198 ns) in mode ``func`` and at up to 100 MHz in mode ``shift``,
 both on ``clk``.
@@ -153,8 +157,8 @@ Scan
 ====
 
 The block has 34 scan chains, all on the west edge. Chain 4t+c is chain c of tile t, and chains
-32 and 33 hold the fabric's own flops. A tile chain holds @@TILE_CHAIN@@ flops and each of the
-fabric's own chains @@FABRIC_CHAIN@@. Shift runs on ``clk`` at up to 100 MHz with ``scan_en``
+32 and 33 hold the fabric's own flops. A tile chain holds 1,262 or 1,263 flops and each of the
+fabric's own chains 1,061 in the run of 86a89cd (the ring change adds 72 flops to each of the eight stops, so they will grow). Shift runs on ``clk`` at up to 100 MHz with ``scan_en``
 held at 1, which also opens the clock gate of every deque. Capture runs with ``scan_en`` at 0 and
 is covered by the ``func`` timing. The chains are stitched in placement order, so their order is
 known only from the final netlist. ASAP7's scan flop has only an inverting output, so each chain

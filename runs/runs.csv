@@ -53,3 +53,9 @@ fabric-final-4,wsf_fabric,final,8.2,0,7.1,0,0,74839,b3bb3d9
 fabric-groute-4,wsf_fabric,groute,31.0,0,19.7,0,,74839,86a89cd
 fabric-route-10,wsf_fabric,route,,,,0,0 (13 iterations),74839,86a89cd
 fabric-final-5,wsf_fabric,final,8.0,0,7.1,0,0,74839,86a89cd
+tile-final-4,wsf_tile,final,21.1,0,12.7,0,0 (8 iterations),7006,93aa07a (two clean clones; identical tiles)
+tile-final-5,wsf_tile,final,5.1,0,14.9,0,0 (8 iterations; 1 slew pin),7006,08b102d
+tile-final-6,wsf_tile,final,12.4,0,15.6,0,0 (10 iterations),7006,5c1dc87
+fabric-groute-5,wsf_fabric,groute,-10.7,,10.7,0,,74839,bcecace on the tile of 08b102d
+fabric-route-11,wsf_fabric,route,,,,0,0 (8 iterations),74839,bcecace on the tile of 08b102d
+fabric-eco-1,wsf_fabric,eco,3.9,0,13.8,0,30 overlaps at the final stage,74839,bcecace on the tile of 08b102d
