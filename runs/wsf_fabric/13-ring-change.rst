@@ -1,0 +1,70 @@
+Fabric of the ring change
+=========================
+
+The ring change adds a 72-flop neighbour eject register to each of the eight stops and an 80-bit
+``ring_in_neighbour`` bus from each stop to its tile, and the decision of which flit a stop takes
+from its tile now selects, by the flit's late destination, from a mask formed of the passing slot
+and the stop's marks. The fabric was built from a clean clone of commit bcecace, with the planned
+ring links of record 12 and the tile's views carrying the growth of each input's setup and hold
+under the 5% derates, on the tile's first build (commit 08b102d, ``runs/wsf_tile/12-ring-change.rst``).
+
+The views matter here. The tile's views of earlier records gave each input's check arcs without
+the derates, and the fabric's timer derates a view's delay arcs but not its checks, so the fabric
+read setup into a tile about 26 ps better than flat timing (record 12). With the derates in the
+views, setup into a tile reads as flat timing does, and the ``ring_out`` to ``ring_out_taken``
+loop became the fabric's worst path:
+
+.. code-block:: text
+
+   ring links, placed, tile input ring_out_taken: 8 pins, worst slack -3.0 ps (u_tile7/ring_out_taken)
+   ring links, after the tree, tile input ring_out_taken: 8 pins, worst slack 1.7 ps (u_tile7/ring_out_taken)
+   ring links, global route, tile input ring_out_taken: 8 pins, worst slack -10.7 ps (u_tile7/ring_out_taken)
+   ring links: 3333 buffers, 1085 BUFx12f, 1503 BUFx4f, 601 BUFx6f, 144 BUFx16f
+
+The loop runs from tile 7's ``ring_out`` register across the west end into stop 0's decision and
+back into tile 7, the longest of the eight. The repair to a 30 ps margin after the tree and at
+global route did not reach it. The detailed route ended with no marker in eight iterations
+(17,792, 3,467, 2,506, 100, 17, 16, 16, 0). On the extracted layout the ECO round's Vt swaps took
+setup at SS to +3.9 ps, with hold at FF +13.8 ps and no pin over the slew or capacitance limit:
+
+.. code-block:: text
+
+   routed, ss, setup:  clk 8.0         swapped, ss, setup:  clk 3.9
+   routed, ff, hold:   clk -1.7        swapped, ff, hold:   clk 13.8
+
+ECO round
+---------
+
+The Vt round of ``repair_timing -sequence vt_swap`` also traded buffers for wider ones (BUFx6f
+for BUFx12f, BUFx4 for BUFx4f), 40 of its 134 swaps, and ``eco_apply.tcl`` swapped them in place.
+The final stage's placement check stopped on the overlaps:
+
+.. code-block:: text
+
+   [WARNING DPL-0005] Overlap check failed (30).
+    input2089 (BUFx4f_ASAP7_75t_L) overlaps input129 (BUFx4_ASAP7_75t_R)
+   [ERROR DPL-0033] detailed placement checks failed.
+
+``eco_apply.tcl`` now treats a swap to a cell of another width like a new cell: it is legalized
+with every other cell locked, the wires of its nets are destroyed and routed again, and the
+placement is checked before the route (commit b1bb6df). In the rerun, the ECO route stopped once on
+a pin without access point and the retry of record 12 took up that net and routed again, which
+was the first time the retry ran:
+
+.. code-block:: text
+
+   eco: 134 cells swapped, 40 of them to a wider or narrower cell
+   eco: 78 nets to route again
+   eco: route attempt 1 stopped on 1 pins without access point; 1 nets taken up (net5263)
+
+The second attempt's first iteration reported 13,282 violations, so the router worked over the
+whole die rather than the 79 nets, and that route was still running when this record was written.
+The fabric of the ring change has therefore not reached its final stage or its sign-off, and
+neither has the fabric of the tile after its port-buffer fix (commit 5c1dc87), which was routing
+at the same time. Not checked on this fabric: the sign-off run, flat timing, clock spread, the
+scan trace and the IR drop.
+
+The routed fabric before the ECO round, on the tile of 08b102d:
+
+.. image:: 13-routed.png
+   :width: 600
