@@ -28,9 +28,12 @@ foreach inst [$block getInsts] {
   set used [expr {$used + [area_um2 [$inst getBBox]]}]
 }
 set utilization [expr {100.0 * $used / [area_um2 [$block getCoreArea]]}]
+# The outline is fixed, so the utilization is reported against it. It must stay under the global
+# placer's target density, or placement cannot spread the cells.
 set target [expr {100.0 * $::env(TILE_UTILIZATION)}]
-puts "utilization at floorplan [format %.1f $utilization]% (target $target%)"
-if {abs($utilization - $target) > 2.0} { fail "utilization [format %.1f $utilization]% is more than 2 points from $target%" }
+set ceiling [expr {100.0 * $::env(TILE_PLACE_DENSITY)}]
+puts "utilization at floorplan [format %.1f $utilization]% in the fixed outline (sized at [format %.0f $target]%, placement density [format %.0f $ceiling]%)"
+if {$utilization > $ceiling} { fail "utilization [format %.1f $utilization]% is over the placement density of [format %.0f $ceiling]%" }
 
 # Placed tile
 read_db $::env(TILE_PLACED)

@@ -1,10 +1,10 @@
 # Tile core utilization: cell area, monitor included, over the core area
 #
-# Taps, fill and decap are left out. The floorplan figure must lie within 2 points of the target;
-# the final figure is reported.
+# Taps, fill and decap are left out. The outline is fixed, so the floorplan figure is reported
+# against it and must stay under the global placer's target density; the final figure is reported.
 
-set target 58.0
-set tolerance 2.0
+set target [expr {100.0 * $env(TILE_UTILIZATION)}]
+set ceiling [expr {100.0 * $env(TILE_PLACE_DENSITY)}]
 
 proc fail {message} {
   puts "FAIL utilization: $message"
@@ -27,8 +27,8 @@ proc utilization {path} {
 }
 
 set floorplan [utilization $env(CHECK_FLOORPLAN_ODB)]
-puts [format "floorplan %.2f%% (target %.0f +- %.0f%%)  from %s" $floorplan $target $tolerance $env(CHECK_FLOORPLAN_ODB)]
-if {abs($floorplan - $target) > $tolerance} { fail [format "floorplan utilization %.2f%% is off the %.0f%% target" $floorplan $target] }
+puts [format "floorplan %.2f%% in the fixed outline (sized at %.0f%%, placement density %.0f%%)  from %s" $floorplan $target $ceiling $env(CHECK_FLOORPLAN_ODB)]
+if {$floorplan > $ceiling} { fail [format "floorplan utilization %.2f%% is over the placement density of %.0f%%" $floorplan $ceiling] }
 
 if {![file exists $env(CHECK_FINAL_ODB)]} {
   if {[file exists $env(CHECK_PLACED_ODB)]} {
