@@ -59,3 +59,4 @@ tile-final-6,wsf_tile,final,12.4,0,15.6,0,0 (10 iterations),7006,5c1dc87
 fabric-groute-5,wsf_fabric,groute,-10.7,,10.7,0,,74839,bcecace on the tile of 08b102d
 fabric-route-11,wsf_fabric,route,,,,0,0 (8 iterations),74839,bcecace on the tile of 08b102d
 fabric-eco-1,wsf_fabric,eco,3.9,0,13.8,0,30 overlaps at the final stage,74839,bcecace on the tile of 08b102d
+fabric-eco-2,wsf_fabric,eco,,,,0,138 (whole-die route after a retry),74839,b1bb6df on the tile of 08b102d

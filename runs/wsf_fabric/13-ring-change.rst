@@ -57,12 +57,26 @@ was the first time the retry ran:
    eco: 78 nets to route again
    eco: route attempt 1 stopped on 1 pins without access point; 1 nets taken up (net5263)
 
-The second attempt's first iteration reported 13,282 violations, so the router worked over the
-whole die rather than the 79 nets, and that route was still running when this record was written.
-The fabric of the ring change has therefore not reached its final stage or its sign-off, and
-neither has the fabric of the tile after its port-buffer fix (commit 5c1dc87), which was routing
-at the same time. Not checked on this fabric: the sign-off run, flat timing, clock spread, the
-scan trace and the IR drop.
+The second attempt did not route 79 nets: it worked over the whole die (17,762 violations at its
+first iteration, then 3,804, 2,710, 271, 154) and stayed at 138 from the tenth iteration to the
+fortieth, where it stopped. The ECO stage reports markers but does not fail on them, so the final
+stage wrote the GDS:
+
+.. code-block:: text
+
+   eco: routed in 2 attempts
+   eco: 138 router markers
+        62 Short, 25 Metal Spacing, 25 Lef58EolKeepOut, 13 Lef58CutSpacingTable, 5 other
+
+The markers lie in two places: the west strip beside stop 0 at the die's edge (x under 1 um, y 99
+to 105 um, shorts between ``u_stop0`` nets, a ring repeater's net and VDD on M2 and M3), and the
+central channel near x 160 to 200 um. The route stage had routed the same database to no marker,
+so the whole-die route after a failed attempt, or the 40 resized cells that were legalized into
+the stop regions, left these spots; which of the two was not found. The ECO stage must fail on a
+marker, and the retry must keep the rest of the routing; both are open. The fabric of the ring
+change has therefore not been signed off, nor has the fabric of the tile after its port-buffer fix
+(commit 5c1dc87), whose route was stopped to give this one the machine. Not checked on this fabric:
+the sign-off run, flat timing, clock spread, the scan trace and the IR drop.
 
 The routed fabric before the ECO round, on the tile of 08b102d:
 
