@@ -269,7 +269,7 @@ hold flat or keep that margin. An input pin is a lumped capacitance, so with a
 ``BUFx2_ASAP7_75t_R`` driving it the view reads block inputs up to 4.8 ps off the netlist.
 
 The kit has one set of extraction rules, so the three SPEF files hold the same values. Each SDC
-names the register that its port budgets count from, so it needs no helper script.
+names the register that its port budgets count from, so it reads in any SDC reader without further procedures.
 
 Every view is checked when it is built:
 

@@ -1,7 +1,7 @@
 # SDC of one mode for a level's netlist, written out with every port budget resolved (OpenSTA)
 #
 # The mode's SDC counts port budgets from the register nearest the clock tree's mean arrival, which
-# it finds at every corner. The written SDC names that register's clock pin, so it needs no helper.
+# it finds at every corner. The written SDC names that register's clock pin, so it needs no sourced procedure.
 
 source $::env(HANDOFF_ROOT)/flow/handoff/cells.tcl
 define_corners ss tt ff

@@ -82,3 +82,8 @@ The routed fabric before the ECO round, on the tile of 08b102d:
 
 .. image:: 13-routed.png
    :width: 600
+
+The same fabric after the ECO round's whole-die route (the database that holds the 138 markers):
+
+.. image:: 13-eco-rerouted.png
+   :width: 600

@@ -122,7 +122,7 @@ moves it. The installed build is stripped, so this reading is from the source an
 runs, but it was not traced in the binary.
 
 No project script takes part. The stages read one library file per ``glob`` pattern, walk the
-database in its own order and Tcl dicts in insertion order, and the Python helpers run only for the
+database in its own order and Tcl dicts in insertion order, and the Python scripts run only for the
 views, where their sets are compared or sorted. The scripts read no time stamp, and the only
 environment values they read are the flow's settings, which are the same in every clone. The tile
 flow therefore repeats except for this one step, which is a weakness of the tool.
