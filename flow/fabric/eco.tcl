@@ -82,12 +82,102 @@ foreach inst [$block getInsts] {
 # guides loaded
 global_route -start_incremental
 
+# Top tree by Vt
+# Extracted, the top's flops came out between 570 and 680 ps at SS while the tiles' registers sat
+# at 583 ps (record 13's fabric). The branches at the west end (distributor, configuration, stop 0
+# and the status registers) reach their leaves 35 ps late and their leaves take 75 ps against 49
+# elsewhere, and the late launch cost the ring paths into the tiles up to 50 ps. Going down the
+# tree a level at a time, each buffer whose flops all lie later than the tiles' registers by more
+# than an LVT swap gains takes LVT. No flop is moved ahead of the tiles' registers, and a Vt swap
+# keeps the cell's footprint and pins, so the routing stands.
+proc set_vt {name vt} {
+    set inst [[ord::get_db_block] findInst $name]
+    regsub {_75t_(R|L|SL)$} [[$inst getMaster] getName] _75t_$vt master
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} { error "no master $master" }
+    $inst swapMaster $cell
+}
+
+proc vt_of {name} {
+    regexp {_75t_(R|L|SL)$} [[[[ord::get_db_block] findInst $name] getMaster] getName] -> vt
+    return $vt
+}
+
+proc clock_children {inst} {
+    set buffers {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        if {[string match clkbuf_* [[$iterm getInst] getName]]} { lappend buffers [$iterm getInst] }
+    }
+    set sinks {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/Y]]] {
+        if {[get_property $pin direction] ne "input"} continue
+        if {[string match clkbuf_* [get_property [get_cells -of_objects $pin] full_name]]} continue
+        lappend sinks $pin
+    }
+    return [list $buffers $sinks]
+}
+set levels [list [lindex [clock_children [$block findInst clk_top]] 0]]
+set own_sinks {}
+set children {}
+while 1 {
+    set next {}
+    foreach inst [lindex $levels end] {
+        lassign [clock_children $inst] buffers sinks
+        dict set own_sinks [$inst getName] $sinks
+        dict set children [$inst getName] $buffers
+        lappend next {*}$buffers
+    }
+    if {![llength $next]} break
+    lappend levels $next
+}
+set subtree_sinks {}
+foreach level [lreverse $levels] {
+    foreach inst $level {
+        set sinks [dict get $own_sinks [$inst getName]]
+        foreach child [dict get $children [$inst getName]] { lappend sinks {*}[dict get $subtree_sinks [$child getName]] }
+        dict set subtree_sinks [$inst getName] $sinks
+    }
+}
+proc sink_arrival {pin} {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    return [expr {[dict get $times clk ss] * 1e12}]
+}
+proc top_arrivals {} {
+    sta::worst_slack_cmd max
+    return [lmap pin [concat {*}[dict values $::own_sinks]] { sink_arrival $pin }]
+}
+set tile_registers [expr {[tile_pin_mean ss] + [tile_insertion ss]}]
+set vt_gain 6.0
+set arrivals [top_arrivals]
+puts [format "clock: top flops %.1f to %.1f ps, mean %.1f ps, tile registers %.1f ps" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean $arrivals] $tile_registers]
+set depth 0
+foreach level $levels {
+    sta::worst_slack_cmd max
+    set swapped 0
+    foreach inst $level {
+        if {![regexp {_75t_R$} [[$inst getMaster] getName]]} continue
+        set sinks [dict get $subtree_sinks [$inst getName]]
+        if {![llength $sinks]} continue
+        set earliest [tcl::mathfunc::min {*}[lmap pin $sinks { sink_arrival $pin }]]
+        if {$earliest - $vt_gain < $tile_registers} continue
+        set_vt [$inst getName] L
+        incr swapped
+    }
+    set arrivals [top_arrivals]
+    puts [format "clock: level %d, %d of %d buffers to LVT, top flops %.1f to %.1f ps, mean %.1f ps" $depth $swapped \
+        [llength $level] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean $arrivals]]
+    incr depth
+}
+
 # Tile clock pins
-# Extracted, the west arm of the H-tree reached its tiles 22 ps after the
-# east arm's (it runs through the distributor's crowded channel), and the
-# tiles' port registers 32 ps after the top's flops. Each buffer below
-# junction 2 takes the Vt that evens the pins out and moves them to the top's
-# flops. A Vt swap keeps the cell's footprint and pins, so the routing stands.
+# Extracted, the ring path from stop 7 through stop 0 into tile 7 had 8 ps of setup at SS, and
+# the pop-ready inputs of the west tiles 1.7 ps too little hold at FF (record 13's fabric). Moving
+# the tile pins to the top's mean arrival, as earlier rounds did, cost the ring path 34 ps. Each
+# buffer between junction 2 and a tile pin, and the top tree's delay and root buffers, take the Vt
+# that makes the smaller of the two worst slacks, setup at SS and hold at FF, as large as it can
+# be. A Vt swap keeps the cell's footprint and pins, so the routing stands.
 proc tile_pin_arrivals {corner} {
     sta::worst_slack_cmd max
     set arrivals {}
@@ -103,69 +193,54 @@ proc spread {values} {
     return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
 }
 
-proc set_vt {name vt} {
-    set inst [[ord::get_db_block] findInst $name]
-    regsub {_75t_(R|L|SL)$} [[$inst getMaster] getName] _75t_$vt master
-    set cell [[ord::get_db] findMaster $master]
-    if {$cell eq "NULL"} { error "no master $master" }
-    $inst swapMaster $cell
+proc worst_slack_at {scene side} {
+    set slack ""
+    foreach end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] {
+        set value [get_property $end slack]
+        if {$slack eq "" || $value < $slack} { set slack $value }
+    }
+    if {$slack eq ""} { error "eco: no $side path at $scene" }
+    return $slack
 }
 
-proc vt_of {name} {
-    regexp {_75t_(R|L|SL)$} [[[[ord::get_db_block] findInst $name] getMaster] getName] -> vt
-    return $vt
+proc balance_score {} {
+    return [expr {min([worst_slack_at ss max], [worst_slack_at ff min])}]
 }
 
-# Buffers on the way from junction 2 to each tile's pin
-set tile_path {
-    0 {clk_arm_west clk_junction_1 clk_column_tile0 clk_leaf_tile0}
-    1 {clk_arm_west clk_junction_1 clk_column_tile1 clk_leaf_tile1}
-    2 {clk_arm_east clk_junction_3 clk_column_tile2 clk_leaf_tile2}
-    3 {clk_arm_east clk_junction_3 clk_column_tile3 clk_leaf_tile3}
-    4 {clk_arm_east clk_junction_3 clk_column_tile3 clk_leaf_tile4}
-    5 {clk_arm_east clk_junction_3 clk_column_tile2 clk_leaf_tile5}
-    6 {clk_arm_west clk_junction_1 clk_column_tile1 clk_leaf_tile6}
-    7 {clk_arm_west clk_junction_1 clk_column_tile0 clk_leaf_tile7}
+set branch {
+    clk_arm_west clk_arm_east clk_junction_1 clk_junction_3
+    clk_column_tile0 clk_column_tile1 clk_column_tile2 clk_column_tile3
+    clk_leaf_tile0 clk_leaf_tile1 clk_leaf_tile2 clk_leaf_tile3 clk_leaf_tile4 clk_leaf_tile5 clk_leaf_tile6 clk_leaf_tile7
 }
-set target [expr {[mean_clock_arrival clk ss] - [tile_insertion ss]}]
-proc balance_cost {} {
-    set arrivals [tile_pin_arrivals ss]
-    return [expr {[spread $arrivals] + 0.5 * abs([mean $arrivals] - $::target)}]
+foreach inst [$block getInsts] {
+    if {[string match clk_tap_delay_* [$inst getName]]} { lappend branch [$inst getName] }
 }
-
-foreach name [lsort -unique [concat {*}[dict values $tile_path]]] { set_vt $name L }
-set cost [balance_cost]
-puts [format "clock: branch at LVT, cost %.1f ps (spread plus half the distance from %.1f ps)" $cost $target]
-set faster {R L L L}
-set slower {L R R R}
-for {set step 0} {$step < 24} {incr step} {
-    set arrivals [tile_pin_arrivals ss]
-    set order [lsort -real -indices $arrivals]
-    set candidates {}
-    foreach name [dict get $tile_path [lindex $order end]] { lappend candidates [list $name [dict get $faster [vt_of $name]]] }
-    foreach name [dict get $tile_path [lindex $order 0]] { lappend candidates [list $name [dict get $slower [vt_of $name]]] }
+lappend branch clk_top
+set score [balance_score]
+puts [format "clock: setup at SS %.1f ps, hold at FF %.1f ps" [worst_slack_at ss max] [worst_slack_at ff min]]
+for {set step 0} {$step < 32} {incr step} {
     set best ""
-    foreach candidate $candidates {
-        lassign $candidate name vt
+    foreach name $branch {
         set was [vt_of $name]
-        if {$vt eq $was} continue
+        set vt [expr {$was eq "R" ? "L" : "R"}]
         set_vt $name $vt
-        set trial [balance_cost]
+        set trial [balance_score]
         set_vt $name $was
-        if {$trial < $cost - 0.2} {
-            set cost $trial
-            set best $candidate
+        if {$trial > $score + 0.2} {
+            set score $trial
+            set best [list $name $vt]
         }
     }
     if {$best eq ""} break
     set_vt {*}$best
-    puts [format "clock: step %d, %s to %s, cost %.1f ps" $step {*}$best $cost]
+    puts [format "clock: step %d, %s to %s, setup at SS %.1f ps, hold at FF %.1f ps" $step {*}$best \
+        [worst_slack_at ss max] [worst_slack_at ff min]]
 }
 foreach corner {ss ff} {
     set arrivals [tile_pin_arrivals $corner]
     puts [format "clock %s: tile clk pins %s ps, spread %.1f ps" $corner [lmap value $arrivals { format %.1f $value }] [spread $arrivals]]
 }
-puts "clock: [join [lmap name [lsort -unique [concat {*}[dict values $tile_path]]] { format "%s %s" $name [vt_of $name] }] {, }]"
+puts "clock: [join [lmap name $branch { format "%s %s" $name [vt_of $name] }] {, }]"
 report_balance "balanced"
 
 # Setup at SS by Vt swaps
@@ -174,7 +249,34 @@ report_balance "balanced"
 # The margin is 30 ps: on the views, whose setup follows the input edge, the
 # ring path from u_stop7 into u_tile7 read +8.9 ps where flat timing across
 # both levels read -17.7 ps (runs/wsf_fabric record 11).
-repair_timing -setup -repair_tns 100 -setup_margin 30 -sequence vt_swap
+# The round also sized cells (BUFx6f to BUFx12f, 40 of 134 swaps in record 13), and a cell of
+# another width must be legalized and routed again. That route stopped on a pin without access
+# point, and its retry ended with 138 markers. A sized cell goes back to its own size at the Vt
+# that the round chose and is held there, and the round runs again until it sizes nothing.
+proc footprint {master} {
+    regsub {_75t_(R|L|SL)$} $master {} base
+    return $base
+}
+for {set round 1} {$round <= 8} {incr round} {
+    repair_timing -setup -repair_tns 100 -setup_margin 30 -sequence vt_swap -skip_pin_swap
+    set sized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} { error "eco: $name is new, and this stage adds no cell" }
+        set was [lindex [dict get $before $name] 1]
+        set master [[$inst getMaster] getName]
+        if {[footprint $was] eq [footprint $master]} continue
+        regexp {_75t_(R|L|SL)$} $master -> vt
+        set cell [[ord::get_db] findMaster [footprint $was]_75t_$vt]
+        if {$cell eq "NULL"} { error "eco: no master [footprint $was]_75t_$vt" }
+        $inst swapMaster $cell
+        $inst setDoNotTouch 1
+        incr sized
+    }
+    puts "eco: Vt round $round, $sized sized cells back to their own size"
+    if {!$sized} break
+}
+if {$sized} { error "eco: the Vt round still sizes cells after $round rounds" }
 report_corners "swapped"
 
 # Slew and capacitance at SS by Vt swaps

@@ -145,6 +145,10 @@ set stream [open $build/eco/route_drc.rpt]
 set markers [llength [regexp -all -inline -line {^\s*violation type} [read $stream]]]
 close $stream
 puts "eco: $markers router markers"
+if {$markers} {
+    write_db $build/eco/with_markers.odb
+    error "eco: the ECO route left $markers markers ($build/eco/route_drc.rpt, database eco/with_markers.odb)"
+}
 
 check_net_names
 write_db $build/eco.odb

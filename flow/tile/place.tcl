@@ -61,13 +61,39 @@ foreach bterm [$block getBTerms] {
 }
 puts "\[INFO TILE-18\] $moved port buffers moved to their pins"
 
-# Scan chains by location
-# Flops are split by x into balanced stripes, one chain each. A chain climbs the west half of its stripe
-# and comes down the east half, so both of its ends lie near the south edge.
+# Input buffers with far loads
+# With the buffer at its pin, an input whose loads lie across the tile is driven over up to 60 um by a
+# BUFx2 (core_pop_ready, ring_out_taken). The tile's budgets allow it, but the fabric pays for it in the
+# view's setup arcs, which grew 30 to 40 ps with the move and cost the fabric's ring path into a tile
+# its margin. An input buffer whose farthest load lies more than 20 um away becomes a BUFx6f in LVT.
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+set strong [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set strengthened 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || ![$net isDoNotTouch] || [$net getITermCount] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  lassign [centre $inst] x y
+  set reach 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    lassign [centre [$iterm getInst]] load_x load_y
+    set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
+  }
+  if {$reach <= 20 * $dbu} continue
+  $inst swapMaster $strong
+  incr strengthened
+}
+puts "\[INFO TILE-19\] $strengthened input buffers with loads more than 20 um away are BUFx6f"
+
+# Scan chains by location
+# Flops are split by x into balanced stripes, one chain each. A chain climbs the west half of its stripe
+# and comes down the east half, so both of its ends lie near the south edge.
 
 proc band_order {flops direction} {
   set band [expr {round(2.16 * $::dbu)}]
