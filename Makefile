@@ -46,12 +46,17 @@ ci-early: tile-place fabric-synth
 test: docs ci-signoff ci-flow ci-early
 
 # Whole sign-off: both levels to GDS and their views, the sign-off command at each
-# level (tile first, since the fabric reads its run), then the project's own checks.
+# level, then the project's own checks. The tile's sign-off runs beside the fabric's
+# flow on three cores, and the fabric's sign-off waits for it, since it reads the tile's run.
 # Every part runs that its inputs allow, and the target fails if any part failed.
 signoff-levels:
-	status=0; \
-	$(MAKE) tile-all && { signoff run signoff/wsf_tile.toml || status=1; } || status=1; \
-	$(MAKE) fabric-all && { signoff run signoff/wsf_fabric.toml || status=1; } || status=1; \
+	status=0; tile=""; mkdir -p build/signoff; \
+	if $(MAKE) tile-all; then \
+	  signoff run signoff/wsf_tile.toml --record -j 3 > build/signoff/wsf_tile.log 2>&1 & tile=$$!; \
+	else status=1; fi; \
+	fabric=0; $(MAKE) fabric-all || { status=1; fabric=1; }; \
+	if [ -n "$$tile" ]; then wait $$tile || status=1; cat build/signoff/wsf_tile.log; fi; \
+	if [ -n "$$tile" ] && [ $$fabric = 0 ]; then signoff run signoff/wsf_fabric.toml --record || status=1; fi; \
 	exit $$status
 
 signoff:

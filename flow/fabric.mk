@@ -8,7 +8,7 @@
 FABRIC_BUILD := build/wsf_fabric
 FABRIC_FLOW := flow/fabric
 FABRIC_SDC := flow/constraints/wsf_fabric.flow.sdc flow/constraints/wsf_fabric.func.sdc
-FABRIC_THREADS := 6
+FABRIC_THREADS := 12
 
 # Tile views
 # The abstract is the tile flow's own LEF once it writes one. Until then it is
