@@ -2200,6 +2200,184 @@ module wsf_fabric_tb;
       error("ring: configuration beats not accepted");
   endtask
 
+  // Two answers at one tile in one cycle
+  // Tile 2's core 8 steals from tile 3 and its core 9 from tile 1, whose answer comes through
+  // stop 2's neighbour register. Every probe and answer pair covers one loop of the ring, so
+  // answers come back in the order their probes left. Core 8's probe leaves one cycle ahead of
+  // core 9's, and tile 1's core 4 sends a probe to tile 3 one cycle ahead of both. Tile 3 then
+  // holds two probes at once and serves core 8 a cycle late, which lands both answers at tile 2
+  // in one cycle, one on each ring input.
+  localparam int PAIR_TILE = 2;
+  localparam int PAIR_RING = 8;
+  localparam int PAIR_NEIGHBOUR = 9;
+  localparam int PAIR_EARLY = 4;
+
+  task automatic rotate_to(input int core, input int victim_tile, input string when);
+    int start;
+    pops(core, 0, 0);
+    start = cycle;
+    while (core_pop_valid[core] !== 1'b1 && cycle - start < 400)
+      step();
+    if (core_pop_valid[core] !== 1'b1)
+      error($sformatf("%s: core %0d found no work by rotation", when, core));
+    else if (sb_home[presented_id(core)] / 4 != victim_tile)
+      error($sformatf("%s: core %0d stole from tile %0d, tile %0d expected", when, core,
+                      sb_home[presented_id(core)] / 4, victim_tile));
+  endtask
+
+  task automatic answer_pair();
+    int start;
+    int ring_seen;
+    int neighbour_seen;
+    int ring_id;
+    int neighbour_id;
+    int id;
+    quiet();
+    drain(600);
+
+    // Rotation: each core stops at the one tile with a plain tail. The atomic entry behind it
+    // refuses every later probe, so the next loads decide the final victims.
+    configure(PAIR_TILE, VICTIM_MODE, 0);
+    configure(PAIR_TILE, PROBE_ENABLE, 1);
+    configure(1, VICTIM_MODE, 1);
+    configure(1, FIXED_VICTIM, 3);
+    configure(1, PROBE_ENABLE, 1);
+    wait_ingress(20);
+    pops(12, 0, 0);
+    pushes_pattern(12, 4, 64'b1000);
+    wait_pushes(12, 40);
+    run(10);
+    configure(PAIR_TILE, STEAL_THRESHOLD, 1);
+    wait_ingress(0);
+    rotate_to(PAIR_RING, 3, "answer pair");
+    pops(5, 0, 0);
+    pushes_pattern(5, 4, 64'b1000);
+    wait_pushes(5, 40);
+    run(10);
+    configure(PAIR_TILE, PROBE_ENABLE, 3);
+    wait_ingress(0);
+    rotate_to(PAIR_NEIGHBOUR, 1, "answer pair");
+
+    // the early probe waits behind a local descriptor, the victims get plain tails again
+    pops(PAIR_EARLY, 0, 0);
+    pushes(PAIR_EARLY, 1, 100, 0);
+    wait_presented(PAIR_EARLY, 40);
+    configure(1, STEAL_THRESHOLD, 1);
+    load_core(13, 5);
+    load_core(6, 4);
+    wait_ingress(0);
+    wait_all_pushes(100);
+    run(40);
+
+    // the three probes leave in consecutive cycles
+    ring_id = presented_id(PAIR_RING);
+    neighbour_id = presented_id(PAIR_NEIGHBOUR);
+    pops(PAIR_EARLY, 1, 100);
+    step();
+    pops(PAIR_RING, 1, 100);
+    step();
+    pops(PAIR_NEIGHBOUR, 1, 100);
+    start = cycle;
+    ring_seen = 0;
+    neighbour_seen = 0;
+    while ((ring_seen == 0 || neighbour_seen == 0) && cycle - start < 80) begin
+      step();
+      if (ring_seen == 0 && core_pop_valid[PAIR_RING] === 1'b1 && presented_id(PAIR_RING) != ring_id)
+        ring_seen = cycle;
+      if (neighbour_seen == 0 && core_pop_valid[PAIR_NEIGHBOUR] === 1'b1 && presented_id(PAIR_NEIGHBOUR) != neighbour_id)
+        neighbour_seen = cycle;
+    end
+    if (ring_seen == 0 || neighbour_seen == 0)
+      error("answer pair: a core of tile 2 got no stolen descriptor");
+    else begin
+      ring_id = presented_id(PAIR_RING);
+      neighbour_id = presented_id(PAIR_NEIGHBOUR);
+      $display("answer pair: core %0d presented a descriptor of tile %0d in cycle %0d, core %0d one of tile %0d in cycle %0d",
+               PAIR_RING, sb_home[ring_id] / 4, ring_seen, PAIR_NEIGHBOUR, sb_home[neighbour_id] / 4, neighbour_seen);
+      if (ring_seen != neighbour_seen)
+        error($sformatf("answer pair: the two answers reached tile 2 %0d cycles apart", neighbour_seen - ring_seen));
+      if (sb_home[ring_id] / 4 != 3 || sb_home[neighbour_id] / 4 != 1)
+        error("answer pair: the answers came from other victims than tiles 3 and 1");
+      pop_one(PAIR_RING, 10, id);
+      if (id != ring_id)
+        error("answer pair: core 8 gave another descriptor than the one presented");
+      pop_one(PAIR_NEIGHBOUR, 10, id);
+      if (id != neighbour_id)
+        error("answer pair: core 9 gave another descriptor than the one presented");
+    end
+    quiet();
+    configure(BROADCAST, PROBE_ENABLE, 15);
+    wait_ingress(20);
+    drain(600);
+  endtask
+
+  // A stolen answer alone in ring_out
+  // Tiles 0 to 3 probe tile 7, which holds nothing, so the link into stop 6 carries a probe
+  // in every cycle and tile 5 reaches the ring only through stop 6's mark. Tile 4's core 16
+  // steals tile 5's one deque entry, and tile 5's core 20 gives up its two buffered
+  // descriptors right after the steal. For about 20 cycles the answer waiting in tile 5's
+  // ring_out is then the only descriptor in the fabric, and fabric_idle must stay low.
+  localparam int LONE_THIEF = 16;
+  localparam int LONE_VICTIM = 20;
+
+  task automatic lone_answer();
+    int trigger;
+    int start;
+    int stolen_rounds;
+    quiet();
+    drain(600);
+    configure(BROADCAST, VICTIM_MODE, 1);
+    configure(BROADCAST, FIXED_VICTIM, 7);
+    configure(4, FIXED_VICTIM, 5);
+    configure(4, PROBE_ENABLE, 1);
+    wait_ingress(20);
+    all_pops(-1, 100);
+    pops(LONE_THIEF, 0, 0);
+    pops(LONE_VICTIM, 0, 0);
+    for (int t = 0; t < 5; t++)
+      configure(t, STEAL_THRESHOLD, 1);
+    wait_ingress(100);
+
+    // the victim's pops start 3 to 8 cycles after the thief's; too early, and the take wins
+    stolen_rounds = 0;
+    for (int delay = 3; delay <= 8; delay++) begin
+      pushes(LONE_THIEF, 1, 100, 0);
+      wait_presented(LONE_THIEF, 100);
+      run(40);
+      pushes(LONE_VICTIM, 3, 100, 0);
+      wait_pushes(LONE_VICTIM, 40);
+      run(20);
+      pops(LONE_THIEF, 1, 100);
+      step();
+      trigger = cycle;
+      run(delay - 1);
+      pops(LONE_VICTIM, 2, 100);
+      start = cycle;
+      while (core_pop_valid[LONE_THIEF] !== 1'b1 && cycle - start < 80) begin
+        step();
+        if (fabric_idle === 1'b1)
+          error($sformatf("lone answer: fabric_idle high %0d cycles after the steal was asked", cycle - trigger));
+      end
+      if (core_pop_valid[LONE_THIEF] === 1'b1 && sb_home[presented_id(LONE_THIEF)] == LONE_VICTIM) begin
+        stolen_rounds = stolen_rounds + 1;
+        $display("lone answer: victim pops %0d cycles after the thief's, stolen descriptor presented %0d cycles after it",
+                 delay, cycle - trigger);
+      end
+      pops(LONE_VICTIM, -1, 100);
+      run(10);
+      pops(LONE_VICTIM, 0, 0);
+      pops(LONE_THIEF, -1, 100);
+      run(10);
+      pops(LONE_THIEF, 0, 0);
+    end
+    if (stolen_rounds == 0)
+      error("lone answer: the thief never stole the victim's last deque entry");
+    quiet();
+    configure(4, PROBE_ENABLE, 15);
+    wait_ingress(20);
+    drain(600);
+  endtask
+
   task automatic test_ring();
     int first_steal;
     int took;
@@ -2330,6 +2508,9 @@ module wsf_fabric_tb;
     configure(BROADCAST, MONITOR_ENABLE, 1);
     wait_ingress(60);
     drain(600);
+
+    answer_pair();
+    lone_answer();
   endtask
 
   // Kept slot and self probes
