@@ -62,6 +62,66 @@ set cells {}
 foreach inst [$block getInsts] { dict set cells [$inst getName] 1 }
 global_route -start_incremental
 repair_timing -hold -hold_margin 15
+
+# Hold misses that the resizer leaves
+# It inserted nothing on the pop-ready inputs of the west tiles (input port, port buffer, tile pin,
+# -4.3 ps at FF with 44 ps of setup at SS), at a margin of 15 ps or of 2. An endpoint under 0 gets
+# a BUFx4f in front of its pin, at most two, while its setup at SS keeps 40 ps for each: the buffer
+# gave 9 ps at FF for 36 at SS there, and a BUFx2 5 ps for 60, since the tile pin carries about 10 fF.
+proc slack_to {pin side scene} {
+    set ends [find_timing_paths -to $pin -path_delay $side -scenes $scene]
+    if {![llength $ends]} { return "" }
+    return [get_property [lindex $ends 0] slack]
+}
+
+# Beside the load: a flop's own place, or for a tile pin a micron outside the tile's nearest edge, so
+# that the port buffer still drives the long wire
+proc outside_block {load iterm} {
+    if {![[$load getMaster] isBlock]} { return [$load getLocation] }
+    lassign [$iterm getAvgXY] found x y
+    set box [$load getBBox]
+    set gap [expr {[[ord::get_db_block] getDbUnitsPerMicron] + [$::delay_master getWidth]}]
+    set edges [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    switch [lindex [lsort -integer -indices $edges] 0] {
+        0 { set x [expr {[$box xMin] - $gap}] }
+        1 { set x [expr {[$box xMax] + $gap}] }
+        2 { set y [expr {[$box yMin] - $gap}] }
+        3 { set y [expr {[$box yMax] + $gap}] }
+    }
+    return [list $x $y]
+}
+
+set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set delays 0
+for {set round 0} {$round < 2} {incr round} {
+    set misses [lmap end [find_timing_paths -path_delay min -scenes ff -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+        list [get_property $end endpoint] [get_property $end slack]
+    }]
+    foreach miss $misses {
+        lassign $miss pin hold
+        set name [get_full_name $pin]
+        set setup [slack_to $pin max ss]
+        if {$setup eq "" || $setup < 40} {
+            puts [format "eco: %s keeps %.1f ps of hold at FF, with %s ps of setup at SS" $name $hold $setup]
+            continue
+        }
+        set load [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set iterm [$load findITerm [get_property $pin lib_pin_name]]
+        set net [$iterm getNet]
+        set buffer [odb::dbInst_create $block $delay_master eco_hold_delay_$delays]
+        set delayed [odb::dbNet_create $block eco_hold_delay_${delays}_net]
+        $iterm disconnect
+        $iterm connect $delayed
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $delayed
+        $buffer setLocation {*}[outside_block $load $iterm]
+        $buffer setPlacementStatus PLACED
+        puts [format "eco: %s, %.1f ps of hold at FF and %.1f ps of setup at SS, gets eco_hold_delay_%d" $name \
+            $hold $setup $delays]
+        incr delays
+    }
+}
+report_checks -path_delay min -scenes ff -format slack_only -digits 1
 set added [lmap inst [$block getInsts] { if {[dict exists $cells [$inst getName]]} continue; set inst }]
 puts "eco: [llength $added] cells added"
 report_corners "hold buffers"
@@ -98,11 +158,22 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_iterations 50
 
 # ECO route
-# The router stopped ten minutes into an ECO route on pins without access points (DRT-1231, DRT-0073)
-# on nets that the ECO had not touched: the wires of those nets are taken up too, and the route runs
-# again.
+# The detailed router works over the whole die however few nets changed, and on record 13's fabric
+# it stopped at the end of its first pass on a pin without access point (DRT-1231, the SE pin of
+# u_stop2/ring_body[22], whose neighbours had not moved), twice, with 40 resized cells and again
+# with 260 hold buffers. The retry that took up that net ended with 138 markers. The route stage
+# had routed the same placement from its guides to none, so every signal wire is taken up here and
+# the router starts from the guides as it did there. A stop on a pin without access point still
+# takes up that pin's net and runs again, once.
 set attempts 0
 if {[llength $added] || [llength $resized]} {
+    set wired 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        unroute $net
+        incr wired
+    }
+    puts "eco: the wires of $wired more nets taken up"
     while 1 {
         incr attempts
         utl::teeStringBegin
@@ -112,7 +183,7 @@ if {[llength $added] || [llength $resized]} {
         set pins [concat [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have} $log] \
             [regexp -all -inline -line {DRT-0073\] No access point for (\S+?)\.?(?: |$)} $log]]
         set pins [lmap {match pin} $pins { set pin }]
-        if {![llength $pins] || $attempts == 4} { error "eco: detailed route, attempt $attempts: $message" }
+        if {![llength $pins] || $attempts == 2} { error "eco: detailed route, attempt $attempts: $message" }
         set nets {}
         foreach pin $pins {
             regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
