@@ -745,7 +745,9 @@ runs that cover the design review findings are named in the Juliet-WSF design re
    * - ``test=ring``
      - eject and slot waits at a hot stop, a tile that reaches the ring only through its stop's
        mark, configuration under load and under contention at stop 0, a broadcast followed at
-       once by a unicast for tile 0
+       once by a unicast for tile 0, two answers reaching tile 2 in one cycle (one on each ring
+       input), and a stolen answer that is the only descriptor in the fabric while it waits 24
+       cycles for a slot, during which ``fabric_idle`` must stay low
    * - ``test=kept``
      - kept slot held full with a high threshold, probe queue bound (an overflow shows as a
        probe that never gets an answer)

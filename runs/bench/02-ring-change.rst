@@ -204,8 +204,10 @@ Open and missed
   longer keeps the ring quite full, and the cause is not found. This stays open.
 - The bench's cover of three stops holding a mark at once is not reached. At most 2 hold one, in
   the workload and kept runs.
-- Two answers reaching one tile in one cycle have no directed test. The affinity, random, config,
-  reset, reset_min and kept runs reach the case 1 to 14 times by chance, under the scoreboard.
+- Two answers reaching one tile in one cycle had no directed test here. The affinity, random,
+  config, reset, reset_min and kept runs reach the case 1 to 14 times by chance, under the
+  scoreboard. The ring run has a directed case since commit 7d6e049 (cores 8 and 9 of tile 2 are
+  answered by tiles 3 and 1 in cycle 2168, one answer on each ring input).
 - A new mutant survives, at rtl/wsf_ring_stop.v line 113:
 
   .. code-block:: text
