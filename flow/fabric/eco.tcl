@@ -177,7 +177,7 @@ foreach level $levels {
 # the tile pins to the top's mean arrival, as earlier rounds did, cost the ring path 34 ps. Each
 # buffer between junction 2 and a tile pin, and the top tree's delay and root buffers, take the Vt
 # that makes the smaller of the two worst slacks, setup at SS and hold at FF, as large as it can
-# be. A Vt swap keeps the cell's footprint and pins, so the routing stands.
+# be, one swap at a time. A Vt swap keeps the cell's footprint and pins, so the routing stands.
 proc tile_pin_arrivals {corner} {
     sta::worst_slack_cmd max
     set arrivals {}
@@ -203,8 +203,15 @@ proc worst_slack_at {scene side} {
     return $slack
 }
 
+# The tile pins must stay within 10 ps of each other at SS and FF (the clock-spread check), so a
+# spread over 8 ps costs the score ten times its excess.
 proc balance_score {} {
-    return [expr {min([worst_slack_at ss max], [worst_slack_at ff min])}]
+    set score [expr {min([worst_slack_at ss max], [worst_slack_at ff min])}]
+    foreach corner {ss ff} {
+        set excess [expr {[spread [tile_pin_arrivals $corner]] - 8.0}]
+        if {$excess > 0} { set score [expr {$score - 10 * $excess}] }
+    }
+    return $score
 }
 
 set branch {
@@ -233,8 +240,8 @@ for {set step 0} {$step < 32} {incr step} {
     }
     if {$best eq ""} break
     set_vt {*}$best
-    puts [format "clock: step %d, %s to %s, setup at SS %.1f ps, hold at FF %.1f ps" $step {*}$best \
-        [worst_slack_at ss max] [worst_slack_at ff min]]
+    puts [format "clock: step %d, %s to %s, setup at SS %.1f ps, hold at FF %.1f ps, tile pins spread %.1f ps at SS" \
+        $step {*}$best [worst_slack_at ss max] [worst_slack_at ff min] [spread [tile_pin_arrivals ss]]]
 }
 foreach corner {ss ff} {
     set arrivals [tile_pin_arrivals $corner]
