@@ -108,7 +108,18 @@ foreach net [$block getNets] {
 }
 puts "\[INFO TILE-17\] eco: $unwired nets without wires before the detailed route"
 
+# With the wires of the other nets in place, the router stopped on a pin without access point that no
+# change had touched (DRT-1231, the SE pin of a deque flop, after one added cell and eight nets), as
+# the fabric's ECO route did twice. The route stage never met it, so every signal wire is taken up
+# and the router starts from the guides as it did there, which costs the tile about ten minutes.
 if {[dict size $changed]} {
+  set wired 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr wired
+  }
+  puts "\[INFO TILE-17\] eco: the wires of $wired more nets taken up"
   detailed_route -output_drc $stage_dir/eco_drc.rpt -save_guide_updates -verbose 1
   set violations [detailed_route_num_drvs]
   puts "\[INFO TILE-14\] eco: $violations violations after detailed route"
