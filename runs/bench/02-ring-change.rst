@@ -201,7 +201,8 @@ Open and missed
 - The power virus carries 1.081 stolen descriptors a cycle against 1.322 before, and its ring
   links are about 81% full instead of 99%. It sets 264 marks where the old RTL set 5, and its
   longest slot wait is 24 cycles against 17. The run still passes its 0.7 check, but the virus no
-  longer keeps the ring quite full, and the cause is not found. This stays open.
+  longer keeps the ring full, which the specification's power virus asks for (Power grid and IR).
+  This stays open. The cause is in the last section.
 - The bench's cover of three stops holding a mark at once is not reached. At most 2 hold one, in
   the workload and kept runs.
 - Two answers reaching one tile in one cycle had no directed test here. The affinity, random,
@@ -216,3 +217,51 @@ Open and missed
 
 - Not run here: flat timing at stops 0 and 7 (finding D5), the Icarus four-state runs, and
   coverage and mutants on the copy with attempt 1 alone.
+
+Why the power virus no longer fills the ring
+--------------------------------------------
+
+We traced the workload run on both RTLs (seed 1, the 12,000-cycle window, with a monitor bound
+into the fabric in a scratch build; seeds 2 to 5 gave the same figures) and found that the ring
+is not what limits it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - RTL before the ring change (c2aaeb4)
+     - ring change
+   * - stolen descriptors a cycle
+     - 1.322
+     - 1.081
+   * - link cycles full, every link
+     - 99.1 to 99.2%
+     - 81.0 to 81.3%
+   * - link cycles empty and unmarked
+     - 0.8 to 0.9%
+     - 17.3 to 17.7%
+   * - answer waits caused by a marked slot, per tile
+     - 0 to 2
+     - 49 to 67
+   * - probes outstanding on average (32 cores)
+     - 24.56
+     - 20.10
+   * - cycles from a probe to its answer
+     - 18.6
+     - 18.6
+   * - share of core cycles at the steal threshold (no probe)
+     - 2.5%
+     - 21.1%
+
+On the ring change 2,100 free slots per stop pass a tile that has no answer to send, marked slots
+explain about 60 of the 3,700 answer waits per tile, refusals number about 20 and the probe queue
+stays empty. The time from a probe to its answer is the same on both RTLs. What differs is the
+number of thieves. On the old RTL the full ring let an answer leave only in the slot freed by a
+delivery to the victim, so the victim robbed the core it had just refilled one or two cycles later
+(6,338 of 6,595 robberies of a core at the threshold), and cores were almost never at the
+threshold. With free slots on the ring that coupling is gone, and a refilled core waits about 28
+cycles at the threshold before it probes again. This is a property of the workload, whose steal
+threshold (6) equals the load per core (2 + ``DEQUE_DEPTH``/2), and not of the ring. A threshold
+of ``DEQUE_DEPTH``/2 + 3 should keep 32 thieves probing (about 1.37 a cycle offered, above the
+ring's bound of 1.333) without letting a deque fill, but it has not been run, and the release run
+keeps the present workload.
