@@ -2098,13 +2098,16 @@ module wsf_fabric_tb;
     run(20);
 
     // every tile steals from its downstream neighbour
-    // With one take entry held, a core probes only while its deque is at half depth or below,
-    // so a core that has just been given work stops asking and no deque drifts up to full.
+    // A core probes while it holds fewer than half depth plus three, one above its load, so a
+    // core that has just been refilled keeps asking and the ring stays full of steals. At half
+    // depth plus two the refilled cores sat at the threshold a fifth of the time and the ring
+    // ran 81% full. Its deque still holds at most five beside the take entries, so no push is
+    // refused.
     configure(BROADCAST, VICTIM_MODE, 1);
     for (int t = 0; t < 8; t++)
       configure(t, FIXED_VICTIM, (t + 1) % 8);
     wait_ingress(20);
-    threshold = depth / 2 + 2;
+    threshold = depth / 2 + 3;
     $display("workload: DEQUE_DEPTH %0d, %0d descriptors a core, STEAL_THRESHOLD %0d", depth, 2 + depth / 2, threshold);
     configure(BROADCAST, STEAL_THRESHOLD, threshold);
     for (int c = 0; c < 32; c++) begin
