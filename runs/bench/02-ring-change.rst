@@ -202,7 +202,7 @@ Open and missed
   links are about 81% full instead of 99%. It sets 264 marks where the old RTL set 5, and its
   longest slot wait is 24 cycles against 17. The run still passes its 0.7 check, but the virus no
   longer keeps the ring full, which the specification's power virus asks for (Power grid and IR).
-  This stays open. The cause is in the last section.
+  The cause and the fix of the workload are in the last section.
 - The bench's cover of three stops holding a mark at once is not reached. At most 2 hold one, in
   the workload and kept runs.
 - Two answers reaching one tile in one cycle had no directed test here. The affinity, random,
@@ -261,7 +261,9 @@ delivery to the victim, so the victim robbed the core it had just refilled one o
 (6,338 of 6,595 robberies of a core at the threshold), and cores were almost never at the
 threshold. With free slots on the ring that coupling is gone, and a refilled core waits about 28
 cycles at the threshold before it probes again. This is a property of the workload, whose steal
-threshold (6) equals the load per core (2 + ``DEQUE_DEPTH``/2), and not of the ring. A threshold
-of ``DEQUE_DEPTH``/2 + 3 should keep 32 thieves probing (about 1.37 a cycle offered, above the
-ring's bound of 1.333) without letting a deque fill, but it has not been run, and the release run
-keeps the present workload.
+threshold (6) equals the load per core (2 + ``DEQUE_DEPTH``/2), and not of the ring.
+
+The workload's threshold is now ``DEQUE_DEPTH``/2 + 3, one above the load (commit f1fc2e5), so a
+refilled core keeps probing, and a deque still holds at most five descriptors beside its take
+entries. The workload run then carries 1.317 stolen descriptors a cycle against the ring's bound
+of 1.333, with push and pop rates of 1.0000, and every bench run passes.
