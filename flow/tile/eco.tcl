@@ -52,10 +52,11 @@ foreach net [$block getNets] {
 }
 
 # Repair
-# Slew keeps a small margin for the fabric's own extraction, and hold keeps the 6 ps that flat
-# timing takes from a block.
+# Slew keeps a margin of 20%, since the ECO route redraws every wire after this repair: at 10% an
+# enable net of 84 flops came out 0.3 ps over the 320 ps limit at FF after it. Hold keeps the 6 ps
+# that flat timing takes from a block.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 6 -max_buffer_percent 5
 
