@@ -1,0 +1,92 @@
+Fabric ECO round and the clean-checkout run
+===========================================
+
+Record 13's fabric stopped in its ECO round. This record covers the changes to that round, worked
+out on record 13's routed fabric (the flow of b1bb6df on the tile of 08b102d), and the fabric of
+the clean-checkout run on the tile of ``runs/wsf_tile/13-input-buffers.rst``.
+
+Vt swaps that keep the footprint
+--------------------------------
+
+``repair_timing -sequence vt_swap`` also sizes cells, and a sized cell must be legalized and
+routed again. Each round's sized cells now go back to their own size at the Vt that the round
+chose and are held, and the round runs again until it sizes nothing. No cell moves, and without
+hold buffers the ECO needs no route at all.
+
+On record 13's fabric that alone left setup at SS at -26.3 ps. The worst path runs from
+``u_stop7/ring_holder[0]`` over the link to stop 0, through stop 0's decision and into tile 7's
+``ring_out_taken``. Its cells are LVT already, and the earlier sizes (BUFx6f to BUFx12f) were what
+had taken it to +3.9 ps. The loss came from the clock. The ECO's balance had moved the tile pins
+to the top's mean arrival by making every branch buffer LVT, 30 ps earlier, while the stop 7 flop
+that launches the path sits on one of the top tree's later leaves.
+
+Clock by Vt
+-----------
+
+Two steps replace that balance, both by Vt swaps only.
+
+- The top tree's late subtrees. Going down the tree a level at a time, a buffer whose flops all
+  lie later than the tiles' registers by more than an LVT swap gains takes LVT. On record 13's
+  fabric 32 buffers changed (one at level 4, two at level 5, 29 leaves), and the top flops'
+  spread at SS fell from 102 to 68 ps (532 to 634 ps, then 532 to 601 ps). The branches at the
+  west end (distributor, configuration, stop 0, status registers) were the late ones.
+- The tile branch and the top's delay and root buffers. Each swap is chosen to raise the smaller
+  of the worst setup slack at SS and the worst hold slack at FF, while the eight tile pins stay
+  within 8 ps of each other (the clock-spread check allows 10). Without the spread term the
+  choice made no swap and left the routed pins 14.3 ps apart. With it the round swapped
+  ``clk_arm_west`` and ``clk_top`` to LVT.
+
+.. list-table:: Record 13's fabric, extracted, before hold buffers
+   :header-rows: 1
+
+   * - ECO
+     - setup, SS
+     - hold, FF
+     - tile pins apart, SS
+   * - routed, before the ECO
+     - +8.0 ps
+     - -1.7 ps
+     - 14.3 ps
+   * - earlier ECO (balance to the mean, sizes allowed)
+     - +3.9 ps
+     - +13.8 ps
+     - 3.5 ps
+   * - balance to the mean, Vt only
+     - -26.3 ps
+     - +13.4 ps
+     - 3.5 ps
+   * - timing-driven, Vt only
+     - +3.2 ps
+     - +1.5 ps
+     - 4.0 ps
+
+Hold at tile pins
+-----------------
+
+Hold buffers to a 15 ps margin then went in at 101 endpoints, but not at the worst: the pop-ready
+inputs of the west tiles (input port, port buffer, tile pin) stayed at -4.3 ps at FF, with 44 ps
+of setup at SS, and a second round at a 2 ps margin inserted nothing either. Such an endpoint now
+gets a BUFx4f a micron outside the tile pin, at most two, while its setup at SS keeps 40 ps. On
+record 13's fabric eight pins got one, and hold came to +1.1 ps at FF with setup at +7.0 ps at SS,
+as estimated before the route. A BUFx2 there gave 5 ps of hold for 60 ps of setup, since the tile
+pin carries about 10 fF.
+
+ECO route
+---------
+
+The ECO's detailed route stopped at the end of its first pass on a pin without access point,
+``u_stop2/ring_body[22]$_DFF_P_/SE``, in two ECO rounds on record 13's fabric (with 40 resized
+cells, and again with 260 hold buffers). In the first no cell had moved beside that flop. The first
+pass covered the whole die in both, and the retry's first pass reported 17,832 violations, as
+many as the route stage's. The route stage had routed the placement from its guides with no
+marker, so every signal wire is now taken up after the incremental global route, and the router
+starts from the guides. The tile's ECO met the same stop on a deque flop's SE pin and takes the
+same course (``runs/wsf_tile/13-input-buffers.rst``).
+
+The ECO stage now stops on a marker, and writes the database with the markers for the record.
+Seen failing on record 13's report:
+
+.. code-block:: text
+
+   eco: 138 router markers
+   eco: the ECO route left 138 markers (.../eco/route_drc.rpt, database eco/with_markers.odb)
