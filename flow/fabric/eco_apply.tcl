@@ -65,9 +65,11 @@ repair_timing -hold -hold_margin 15
 
 # Hold misses that the resizer leaves
 # It inserted nothing on the pop-ready inputs of the west tiles (input port, port buffer, tile pin,
-# -4.3 ps at FF with 44 ps of setup at SS), at a margin of 15 ps or of 2. An endpoint under 0 gets
-# a BUFx4f in front of its pin, at most two, while its setup at SS keeps 40 ps for each: the buffer
-# gave 9 ps at FF for 36 at SS there, and a BUFx2 5 ps for 60, since the tile pin carries about 10 fF.
+# -4.3 ps at FF with 44 ps of setup at SS), at a margin of 15 ps or of 2. At an endpoint under 0 the
+# driver of its net first goes from LVT to RVT, which keeps the routing, and then, if hold is still
+# short, a BUFx4f goes in front of the pin, at most two. Either is taken back if it leaves the
+# endpoint's setup at SS under 10 ps. The buffer gave 9 ps at FF for 30 to 36 at SS there, and a
+# BUFx2 5 ps for 60, since the tile pin carries about 10 fF.
 proc slack_to {pin side scene} {
     set ends [find_timing_paths -to $pin -path_delay $side -scenes $scene]
     if {![llength $ends]} { return "" }
@@ -93,6 +95,7 @@ proc outside_block {load iterm} {
 
 set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set delays 0
+set slowed {}
 for {set round 0} {$round < 2} {incr round} {
     set misses [lmap end [find_timing_paths -path_delay min -scenes ff -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
         list [get_property $end endpoint] [get_property $end slack]
@@ -101,13 +104,29 @@ for {set round 0} {$round < 2} {incr round} {
         lassign $miss pin hold
         set name [get_full_name $pin]
         set setup [slack_to $pin max ss]
-        if {$setup eq "" || $setup < 40} {
+        if {$setup eq "" || $setup < 15} {
             puts [format "eco: %s keeps %.1f ps of hold at FF, with %s ps of setup at SS" $name $hold $setup]
             continue
         }
         set load [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         set iterm [$load findITerm [get_property $pin lib_pin_name]]
         set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [regsub {_75t_L$} [[[$driver getInst] getMaster] getName] _75t_R slower]} {
+            set was [[$driver getInst] getMaster]
+            [$driver getInst] swapMaster [[ord::get_db] findMaster $slower]
+            set after [slack_to $pin max ss]
+            set now [slack_to $pin min ff]
+            if {$after eq "" || $after < 10} {
+                [$driver getInst] swapMaster $was
+            } else {
+                lappend slowed [$driver getInst]
+                puts [format "eco: %s, %.1f ps of hold at FF, driver %s to %s: hold %.1f ps, setup at SS %.1f ps" $name $hold \
+                    [[$driver getInst] getName] $slower $now $after]
+                if {$now >= 0} continue
+                set setup $after
+            }
+        }
         set buffer [odb::dbInst_create $block $delay_master eco_hold_delay_$delays]
         set delayed [odb::dbNet_create $block eco_hold_delay_${delays}_net]
         $iterm disconnect
@@ -116,8 +135,17 @@ for {set round 0} {$round < 2} {incr round} {
         [$buffer findITerm Y] connect $delayed
         $buffer setLocation {*}[outside_block $load $iterm]
         $buffer setPlacementStatus PLACED
-        puts [format "eco: %s, %.1f ps of hold at FF and %.1f ps of setup at SS, gets eco_hold_delay_%d" $name \
-            $hold $setup $delays]
+        set after [slack_to $pin max ss]
+        if {$after eq "" || $after < 10} {
+            $iterm disconnect
+            $iterm connect $net
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $delayed
+            puts [format "eco: %s keeps %.1f ps of hold at FF, since a buffer left %s ps of setup at SS" $name $hold $after]
+            continue
+        }
+        puts [format "eco: %s, %.1f ps of hold at FF and %.1f ps of setup at SS (%.1f ps with it), gets eco_hold_delay_%d" \
+            $name $hold $setup $after $delays]
         incr delays
     }
 }
@@ -165,8 +193,10 @@ global_route -end_incremental -congestion_iterations 50
 # had routed the same placement from its guides to none, so every signal wire is taken up here and
 # the router starts from the guides as it did there. A stop on a pin without access point still
 # takes up that pin's net and runs again, once.
+# A swap made while the global router is loaded drops the wires of the cell's nets, so a driver
+# slowed for hold sends the ECO to the route as well.
 set attempts 0
-if {[llength $added] || [llength $resized]} {
+if {[llength $added] || [llength $resized] || [llength $slowed]} {
     set wired 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
