@@ -63,13 +63,16 @@ Two steps replace that balance, both by Vt swaps only.
 Hold at tile pins
 -----------------
 
-Hold buffers to a 15 ps margin then went in at 101 endpoints, but not at the worst: the pop-ready
-inputs of the west tiles (input port, port buffer, tile pin) stayed at -4.3 ps at FF, with 44 ps
-of setup at SS, and a second round at a 2 ps margin inserted nothing either. Such an endpoint now
-gets a BUFx4f a micron outside the tile pin, at most two, while its setup at SS keeps 40 ps. On
-record 13's fabric eight pins got one, and hold came to +1.1 ps at FF with setup at +7.0 ps at SS,
-as estimated before the route. A BUFx2 there gave 5 ps of hold for 60 ps of setup, since the tile
-pin carries about 10 fF.
+Hold buffers to a 15 ps margin then went in at 101 to 148 endpoints, but not at the worst: the
+pop-ready inputs of the west tiles (input port, port buffer, tile pin) stayed under 0 at FF with
+30 to 44 ps of setup at SS, and a second round at a 2 ps margin inserted nothing either. Such an
+endpoint's port buffer, which global route's repair had sized up in LVT, now goes to RVT, which
+keeps the routing, and only if hold is still short does a BUFx4f go in a micron outside the tile
+pin. Either is taken back if it leaves the endpoint's setup at SS under 10 ps. On record 13's fabric,
+after the clock swaps above, the five such pins went from -1.1 to -0.2 ps to +0.9 to +1.6 ps with
+setup at SS at 30 ps or more, and no buffer was needed. A BUFx4f there gave about 9 ps of hold for
+30 to 36 ps of setup, and a BUFx2 5 ps for 60, since a tile pin carries about 10 fF. These figures
+are estimates before the ECO route, on parasitics that the edits leave partly unannotated.
 
 ECO route
 ---------
