@@ -20,24 +20,24 @@ wsf_fabric,setup_slack_ns,0.008038
 wsf_fabric,synth_cells,10578
 wsf_fabric,timed_endpoints,19480
 wsf_fabric,wire_length_um,250582
-wsf_tile,bench_cycles,12526
+wsf_tile,bench_cycles,12527
 wsf_tile,bench_pop_rate,1
 wsf_tile,bench_push_rate,1
 wsf_tile,bench_steal_latency,14
 wsf_tile,bench_steal_rate,1
 wsf_tile,bench_steal_rate_cold,1
-wsf_tile,bench_stolen_rate,1.081
+wsf_tile,bench_stolen_rate,1.317
 wsf_tile,bench_window_end_ns,13907
 wsf_tile,bench_window_start_ns,469
-wsf_tile,cell_area_um2,4248.33
+wsf_tile,cell_area_um2,4297.08
 wsf_tile,core_area_um2,6648.77
 wsf_tile,die_area_um2,7005.69
 wsf_tile,excepted_endpoints,0
 wsf_tile,exceptions,2
-wsf_tile,hold_slack_ns,0.015602
+wsf_tile,hold_slack_ns,0.014835
 wsf_tile,period_ns,1.1198
-wsf_tile,power_mw,9.3905
-wsf_tile,setup_slack_ns,0.012388
+wsf_tile,power_mw,9.50456
+wsf_tile,setup_slack_ns,0.012922
 wsf_tile,synth_cells,25759
 wsf_tile,timed_endpoints,20918
-wsf_tile,wire_length_um,180483
+wsf_tile,wire_length_um,180981
