@@ -60,3 +60,10 @@ fabric-groute-5,wsf_fabric,groute,-10.7,,10.7,0,,74839,bcecace on the tile of 08
 fabric-route-11,wsf_fabric,route,,,,0,0 (8 iterations),74839,bcecace on the tile of 08b102d
 fabric-eco-1,wsf_fabric,eco,3.9,0,13.8,0,30 overlaps at the final stage,74839,bcecace on the tile of 08b102d
 fabric-eco-2,wsf_fabric,eco,,,,0,138 (whole-die route after a retry),74839,b1bb6df on the tile of 08b102d
+fabric-eco-3,wsf_fabric,eco,-26.3,-26.3,13.4,0,not routed (Vt swaps only; balance to the mean),74839,c2c2dc6 on record 13's routed fabric
+fabric-eco-4,wsf_fabric,eco,3.2,0,1.5,0,not routed (Vt swaps only; timing-driven clock),74839,db4d6e6 on record 13's routed fabric
+fabric-eco-5,wsf_fabric,eco,,,,0,0 (8 iterations from the guides; 148 hold buffers),74839,db4d6e6 on record 13's routed fabric
+tile-eco-7,wsf_tile,eco,-3.6,-3.6,14.4,0,stopped (DRT-1231 on an untouched pin),7006,d042134
+tile-final-7,wsf_tile,final,15.5,0,14.6,0,0 (8 iterations from the guides),7006,4ceea19 (sign-off failed slew by 0.3 ps at FF)
+tile-final-8,wsf_tile,final,12.9,0,14.8,0,0 (9 iterations from the guides),7006,05b2679 (SIGNOFF PASS)
+fabric-groute-6,wsf_fabric,groute,4.2,0,18.0,0,,74839,05b2679 on the tile of 05b2679 (1071 hold buffers)
