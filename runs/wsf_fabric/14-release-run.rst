@@ -83,7 +83,9 @@ cells, and again with 260 hold buffers). In the first no cell had moved beside t
 pass covered the whole die in both, and the retry's first pass reported 17,832 violations, as
 many as the route stage's. The route stage had routed the placement from its guides with no
 marker, so every signal wire is now taken up after the incremental global route, and the router
-starts from the guides. The tile's ECO met the same stop on a deque flop's SE pin and takes the
+starts from the guides. On record 13's fabric with 148 hold buffers that route passed its first
+pass without a stop and ended with no marker in eight iterations (18,128, 3,827, 2,328, 119, 16,
+2, 2, 0) at four threads. The tile's ECO met the same stop on a deque flop's SE pin and takes the
 same course (``runs/wsf_tile/13-input-buffers.rst``).
 
 The ECO stage now stops on a marker, and writes the database with the markers for the record.
