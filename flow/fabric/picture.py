@@ -22,6 +22,7 @@ styles = {
     "port": ("#31a354", None, 0),
     "flop": ("#3182bd", None, 0),
     "ring": ("#ce1256", None, 0),
+    "hold": ("#000000", None, 0),
     "clock_wire": ("#e31a1c", None, 0),
     "clock": ("#a50f15", None, 0),
 }

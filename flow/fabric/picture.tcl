@@ -18,6 +18,8 @@ foreach inst [$block getInsts] {
         set kind clock
     } elseif {[string match ring_* [$inst getName]]} {
         set kind ring
+    } elseif {[string match hold* [$inst getName]] || [string match eco_hold_* [$inst getName]]} {
+        set kind hold
     } elseif {[string match SDF* $master]} {
         set kind flop
     } elseif {[regexp {^(input|output|port_buffer|scan_in_buffer|scan_out_buffer)} [$inst getName]]} {

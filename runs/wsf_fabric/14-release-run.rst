@@ -95,3 +95,101 @@ Seen failing on record 13's report:
 
    eco: 138 router markers
    eco: the ECO route left 138 markers (.../eco/route_drc.rpt, database eco/with_markers.odb)
+
+The clean-checkout run
+----------------------
+
+``make signoff`` ran in a clean clone at fixed thread counts (tile eight, fabric twelve, the tile's
+sign-off on three cores beside the fabric's flow). The clone started at commit d042134 and was
+brought forward three times, each time before the stages that the new commits changed had run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - invocation
+     - commit
+     - what happened
+   * - first
+     - d042134, then 998f5cc, db4d6e6 and 5e4ee68 before the tile's ECO
+     - the tile's synthesis to routing; the tile's ECO route stopped on a pin without access point
+   * - second
+     - 4ceea19
+     - the tile to its views; its sign-off failed the slew check by 0.3 ps at FF
+   * - third
+     - 05b2679, then a4fd4be before the fabric's ECO stage
+     - the tile from its ECO stage, its sign-off (SIGNOFF PASS), and the fabric from synthesis
+
+The tile's synthesis to routing came from the first invocation. Their inputs are the same at every
+one of these commits, and the stage keys compare inputs by content, so the third invocation took
+them as built. The commits in between changed the fabric's ECO scripts, the workload's steal
+threshold (before the tile's sign-off ran) and documents.
+
+The fabric placed and built its tree on the tile's views as before (top flops 548.5 ps at SS
+against a target of 547.4 ps, tile pins 2.0 ps apart). At global route, before and after repair:
+
+.. code-block:: text
+
+   global route, ss, setup:               clk   -84.2      after repair   4.2
+   global route, ff, hold:                clk   -32.9      after repair  18.0
+   [INFO RSZ-0046] Found 1019 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1071 hold buffers.
+
+Setup before repair was worst on ``u_tile2/ring_out_taken``, against -27.4 ps on record 13's
+fabric, and hold on the stops' registers that capture the upstream tile's flits.
+
+The global route had no overflow (M2 the fullest at 26%). The detailed route then converged far
+more slowly than on any earlier fabric:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - this fabric
+     - 21,401
+     - 6,358
+     - 5,217
+     - 1,967
+     - 1,730
+     - 1,600
+     - 1,353
+     - 1,337
+     - 1,294
+     - 1,226
+     - 949
+   * - record 13's fabric
+     - 17,792
+     - 3,467
+     - 2,506
+     - 100
+     - 17
+     - 16
+     - 16
+     - 0
+     -
+     -
+     -
+
+ROUTE_END
+
+The hold buffers of this placement (2,546 in all, from the tree's and global route's repairs) sit
+mostly on the stops' scan shift paths (the SI pins of the ring, eject and neighbour registers)
+and on the distributor's port data, and they crowd the west strip beside stop 0 (293 in the 20 um
+square at x under 20 um, y 60 to 80 um) and the ends of the central channel (255 around x 180 to
+200 um, y 80 to 100 um). Those are the places where record 13's ECO route left its markers. Record
+13's placement had more hold buffers (3,132, most on the tiles' ``core_push_data`` inputs) and
+routed clean, so the crowding alone does not explain the difference, and the cause of the slow
+convergence was not found. Black cells in the picture are the hold buffers:
+
+.. image:: 14-groute-hold.png
+   :width: 600
