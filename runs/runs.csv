@@ -67,3 +67,4 @@ tile-eco-7,wsf_tile,eco,-3.6,-3.6,14.4,0,stopped (DRT-1231 on an untouched pin),
 tile-final-7,wsf_tile,final,15.5,0,14.6,0,0 (8 iterations from the guides),7006,4ceea19 (sign-off failed slew by 0.3 ps at FF)
 tile-final-8,wsf_tile,final,12.9,0,14.8,0,0 (9 iterations from the guides),7006,05b2679 (SIGNOFF PASS)
 fabric-groute-6,wsf_fabric,groute,4.2,0,18.0,0,,74839,05b2679 on the tile of 05b2679 (1071 hold buffers)
+fabric-route-12,wsf_fabric,route,,,,0,5 (40 iterations; u_tile1's ring_out pins),74839,a4fd4be on the tile of 05b2679

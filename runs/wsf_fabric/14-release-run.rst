@@ -180,7 +180,33 @@ more slowly than on any earlier fabric:
      -
      -
 
-ROUTE_END
+From the eleventh iteration on it fell again (729, 414, 395, 371, 296, 277, 570, 82, 38, 19, 19,
+7, 7, 6, 6, 6) and stayed at 5 from the twenty-eighth iteration to the fortieth, where the route
+stage stopped after 2 hours 34 minutes at twelve threads. All five markers lie on the east edge
+of ``u_tile1``, at x 191.3 to 191.4 um between y 73 and 89 um, on ``ring_out[1]`` nets:
+
+.. code-block:: text
+
+   violation type: Metal Spacing   srcs: obstruction: (9)  net:ring_out\[1\]\[73\]   on Layer M4
+   violation type: Metal Spacing   srcs: obstruction: (9)  net:ring_out\[1\]\[63\]   on Layer M4
+   violation type: Metal Spacing   srcs: net:ring_out\[1\]\[29\] inst:u_tile1        on Layer M6
+   violation type: Metal Spacing   srcs: obstruction: (9)  net:net6032                 on Layer M4
+   violation type: Short           srcs: net:ring_out\[1\]\[36\] inst:u_tile1        on Layer M6
+
+These are the tile's ``ring_out`` pins, where the tile's abstract draws the tile's own shapes in
+its 0.1 um edge band. Since commit 5c1dc87 every port buffer more than 10 um from its pin is moved
+to the pin (807 of them), so the output buffers' metal now lies by the pins, and the fabric of
+record 13's tile (08b102d), whose buffers stood where placement had left them, routed clean. That move was made for an input (``ring_in[25]``'s
+port net); the outputs did not need it. Keeping the output buffers a few microns inside the edge
+is the fix to try first. This was read from the marker report and the abstract, and has not been
+tried.
+
+The run was stopped at the start of the ECO stage, so the ECO round, the final stage, the fabric's
+sign-off, flat timing and the project's checks did not run on this fabric, and it is not signed off.
+The routed layout (hold buffers in black):
+
+.. image:: 14-routed.png
+   :width: 600
 
 The hold buffers of this placement (2,546 in all, from the tree's and global route's repairs) sit
 mostly on the stops' scan shift paths (the SI pins of the ring, eject and neighbour registers)
@@ -188,8 +214,9 @@ and on the distributor's port data, and they crowd the west strip beside stop 0 
 square at x under 20 um, y 60 to 80 um) and the ends of the central channel (255 around x 180 to
 200 um, y 80 to 100 um). Those are the places where record 13's ECO route left its markers. Record
 13's placement had more hold buffers (3,132, most on the tiles' ``core_push_data`` inputs) and
-routed clean, so the crowding alone does not explain the difference, and the cause of the slow
-convergence was not found. Black cells in the picture are the hold buffers:
+routed clean, so the crowding alone does not explain the difference. The markers that remained
+at the end point at the tile's pins instead (below). Black cells in the picture are the hold
+buffers:
 
 .. image:: 14-groute-hold.png
    :width: 600

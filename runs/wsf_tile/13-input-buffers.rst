@@ -152,3 +152,8 @@ The power figure is the power virus's with the workload's new steal threshold, w
 ring again (``runs/bench/02-ring-change.rst``). With the 20% slew margin the ECO added 10 cells and
 changed 28 nets (one cell and eight nets before), and its route redrew every wire and ended with no
 marker in nine iterations.
+
+The routed tile of 05b2679 (the flow's final picture, scaled down):
+
+.. image:: 13-routed-tile.png
+   :width: 400
