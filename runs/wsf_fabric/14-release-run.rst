@@ -85,8 +85,14 @@ many as the route stage's. The route stage had routed the placement from its gui
 marker, so every signal wire is now taken up after the incremental global route, and the router
 starts from the guides. On record 13's fabric with 148 hold buffers that route passed its first
 pass without a stop and ended with no marker in eight iterations (18,128, 3,827, 2,328, 119, 16,
-2, 2, 0) at four threads. The tile's ECO met the same stop on a deque flop's SE pin and takes the
-same course (``runs/wsf_tile/13-input-buffers.rst``).
+2, 2, 0) at four threads. That trial's routed layout, from the ECO scripts of db4d6e6 (hold
+buffers in black):
+
+.. image:: 14-eco-trial-routed.png
+   :width: 600
+
+The tile's ECO met the same stop on a deque flop's SE pin and takes the same course
+(``runs/wsf_tile/13-input-buffers.rst``).
 
 The ECO stage now stops on a marker, and writes the database with the markers for the record.
 Seen failing on record 13's report:
@@ -203,6 +209,7 @@ tried.
 
 The run was stopped at the start of the ECO stage, so the ECO round, the final stage, the fabric's
 sign-off, flat timing and the project's checks did not run on this fabric, and it is not signed off.
+The markers stand in ``signoff/pending`` as ``wsf_fabric:routing``.
 The routed layout (hold buffers in black):
 
 .. image:: 14-routed.png
