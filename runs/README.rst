@@ -16,7 +16,8 @@ picture where the layout was the subject.
      - first synthesis and the deque depth, placed trial, monitor grid, placement repair, clock
        tree, global-route congestion, routed tile, first whole sign-off run, closure, repeatability
    * - ``wsf_fabric/``
-     - placement on the real tile abstract, clock tree, routing, closure, planned ring links
+     - placement on the real tile abstract, clock tree, routing, closure, planned ring links, the
+       top tree's branch buffers and global route's hold cells
    * - ``bench/``
      - steal saturation and the virus figures, the ring change that closed the steal rate
    * - ``model/``

@@ -80,3 +80,4 @@ fabric-route-15,wsf_fabric,route,,,,0,0 (8 iterations),74839,514480d tile; tree 
 fabric-eco-6,wsf_fabric,eco,19.3,,6.8,0,1 (M6 at u_tile5 edge; 34 iterations from the guides),74839,514480d tile; 0bb233a (Vt swaps; 106 hold cells)
 fabric-eco-7,wsf_fabric,eco,19.3,0,4.9,0,0 (Vt swaps only; no cell added; routed wires kept),74839,514480d tile; tree and route of 0bb233a; ECO of 2f35e47
 fabric-final-7,wsf_fabric,final,19.3,0,8.8,0,0,74839,514480d tile; tree and route of 0bb233a; ECO of 2f35e47 (SIGNOFF PASS)
+fabric-groute-10,wsf_fabric,groute,-3.3,-6.3,18.5,0,,74839,514480d tile; flow of ef632ad with clock_move.tcl sourced in the tree stage (trial; 1064+56 hold cells; not detail-routed)

@@ -1,0 +1,124 @@
+Global route's hold cells: branch buffers of the top tree far from their loads
+==============================================================================
+
+In every fabric run since record 13, the tree stage repaired hold to its 20 ps margin and the
+route stage's repair at global route, at the same margin, then added about 800 more hold cells.
+This record traces why, on the database of record 15's fabric (tile of 514480d, tree of 0bb233a).
+
+What the two stages read
+------------------------
+
+The tree stage's log (after its repair, on placement parasitics) and the route stage's log (on
+global-route parasitics, before its repair) of record 15:
+
+.. code-block:: text
+
+   after the tree, ss, setup:   clk    7.8        global route, ss, setup:   clk  -84.2
+   after the tree, ff, hold:    clk   19.5        global route, ff, hold:    clk  -40.7
+                                                  [INFO RSZ-0046] Found 867 endpoints with hold violations.
+                                                  [INFO RSZ-0032] Inserted 815 hold buffers.
+
+The tree stage's database was read again in one session, timed on placement parasitics and then
+global-routed and timed on global-route parasitics (no repair in between). The clock moved:
+
+.. list-table:: clock arrivals, same database, two estimates
+   :header-rows: 1
+
+   * - 
+     - placement, SS
+     - global route, SS
+     - placement, FF
+     - global route, FF
+   * - tile clock pins
+     - 343.1 to 345.0 ps
+     - 355.7 to 360.1 ps
+     - 195.2 to 196.9 ps
+     - 201.2 to 205.3 ps
+   * - the top's flops, mean
+     - 552.8 ps
+     - 579.3 ps
+     - 317.1 ps
+     - 333.6 ps
+
+The worst hold path on global-route parasitics runs from ``u_tile1/ring_out[72]`` to
+``u_stop2/neighbour_source[1]`` (-42.7 ps at FF). Its capture clock passes the branch buffer
+``clkbuf_5_16__f_clk_top_net``:
+
+.. code-block:: text
+
+   21.18  302.32 ^ clkbuf_5_16__f_clk_top_net/Y (BUFx12f_ASAP7_75t_R)
+  116.64  418.97 ^ clkbuf_leaf_272_clk_top_net/Y (BUFx8_ASAP7_75t_R)
+
+That buffer stands at (288.9, 48.2) um, in the channel between ``u_tile2`` and ``u_tile3``, and
+drives seven leaf buffers at x = 194 to 199 um, in the channel between ``u_tile1`` and ``u_tile2``:
+92 um away, across ``u_tile2``. The tiles block M1 to M6, and global route ran that net around
+the tile on M4 and M5, with guides of 240.5 um in all. The placement estimate takes the straight
+distance at M5's resistance (``set_wire_rc -clock -layer M5``), so the tree stage saw a leaf stage
+of about 25 ps where global route sees 117 ps at FF (160 ps at SS on the worst setup path's
+``clkbuf_leaf_270_clk_top_net``), and the flops behind such leaves are clocked late.
+
+The tree builder places the H-tree's branch points by the sinks' geometry. It sees the tiles as
+blockages (CTS-0201, 8 blockages), but a branch point that falls inside a tile is legalized into
+whichever channel lies nearest, not the one where its loads are. ``flow/fabric/clock_reach.tcl``
+measures each branch buffer's distance from the centre of its loads: on this database 32 of the
+63 branch buffers (leaf buffers aside) stand more than 30 um from it, up to 141.5 um.
+
+.. image:: 16-clock-reach-tree.png
+   :width: 100%
+
+Each branch buffer of the tree stage's database, with L-shaped flight lines (not routed wires) to
+the cells that it drives; buffers more than 30 um from the centre of their loads are drawn in
+black. Grey: the eight tiles.
+
+Trial: branch buffers moved to their loads
+------------------------------------------
+
+``flow/fabric/clock_move.tcl`` moves each branch buffer, deepest level first, to the centre of
+the cells that it drives when it stands more than 20 um from it, and legalizes the moved buffers.
+It was sourced in the tree stage right after ``clock_tree_synthesis`` (a copy of the tree stage of
+ef632ad with that one line added, at four threads) on record 15's placed database, and the result
+was global-routed and repaired with the route stage's commands, without its M3 strips at the
+tiles' west and east edges and its monitor keep-outs. Read the same way without them, record 15's
+tree gave -86.6 ps of setup at SS and -42.7 ps of hold at FF before the repair, where its route
+stage, with them, read -84.2 and -40.7 ps (the column below). 40 buffers moved, and 5 of
+the 63 still stand more than 30 um from their loads' centre (those that drive loads on both sides
+of a tile). The trial ran twice, first with the step written into the copy and then with the
+committed script sourced; the two runs' logs are the same line for line, times aside.
+
+.. image:: 16-clock-reach-moved.png
+   :width: 100%
+
+.. list-table:: tree stage and global route, record 15's flow against the trial
+   :header-rows: 1
+
+   * - 
+     - record 15's flow
+     - with the buffers moved
+   * - hold cells added in the tree stage
+     - 230
+     - 1,064
+   * - after the tree: setup at SS, hold at FF
+     - +7.8 ps, +19.5 ps
+     - +6.8 ps, +15.3 ps
+   * - global route before its repair: setup at SS, hold at FF
+     - -84.2 ps, -40.7 ps (867 hold endpoints)
+     - -31.7 ps, -0.4 ps (64 hold endpoints)
+   * - hold cells added at global route
+     - 815
+     - 56
+   * - global route after its repair: setup at SS, hold at FF
+     - -3.7 ps, +10.6 ps
+     - -3.3 ps, +18.5 ps
+   * - hold cells in all
+     - 1,045
+     - 1,120
+
+Decision
+--------
+
+The cause of global route's hold cells is found: the tree stage's estimate of the far branch
+buffers' nets. With the buffers moved, the tree stage sees what global route sees and does the
+hold repair itself, but the fabric ends with about as many hold cells (1,120 against 1,045) and
+the same setup after global route. The move only shifts where the cells are added, so it was not
+taken into the flow, and the clean-checkout run of ef632ad went on with the tree stage unchanged.
+The trial did not go on to detailed routing or sign-off.
