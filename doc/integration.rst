@@ -86,9 +86,10 @@ registers, and the port budgets are counted from that arrival. The chip's clock 
 therefore clock the cores' port registers and the classifier's stream registers at the insertion
 delay below.
 
-The figures below come from the sign-off extraction of the run of 86a89cd (record 11 of the
-fabric), before the ring change. The register figure adds the tile's own tree, 205 ps at SS and
-126 ps at FF, to the pin arrival.
+The figures below come from the release run of commit ef632ad, on the sign-off's extraction: the
+tiles' clock pins from the project's clock-spread check, the block's own port registers from the
+sign-off's port-skew check, and the tiles' port registers add the tile's own tree from its view
+(202.6 ps at SS, 121.3 ps at FF) to the pin arrival.
 
 .. list-table:: Insertion delay from ``clk`` (extracted)
    :header-rows: 1
@@ -98,11 +99,14 @@ fabric), before the ring change. The register figure adds the tile's own tree, 2
      - SS
      - FF
    * - the tiles' clock pins
-     - 300 to 303 ps
-     - 179 to 186 ps
-   * - the port registers, mean
-     - about 507 ps
-     - about 309 ps
+     - 345.2 to 350.8 ps
+     - 205.1 to 207.2 ps
+   * - the tiles' port registers
+     - about 548 to 553 ps
+     - about 326 to 329 ps
+   * - the block's own port registers, mean
+     - 559.6 ps
+     - 327.8 ps
 
 The block runs at 893 MHz (1.1198 ns) in mode ``func`` and at up to 100 MHz in mode ``shift``,
 both on ``clk``.
@@ -157,8 +161,8 @@ Scan
 ====
 
 The block has 34 scan chains, all on the west edge. Chain 4t+c is chain c of tile t, and chains
-32 and 33 hold the fabric's own flops. A tile chain holds 1,262 or 1,263 flops and each of the
-fabric's own chains 1,061 in the run of 86a89cd (the ring change adds 72 flops to each of the eight stops, so they will grow). Shift runs on ``clk`` at up to 100 MHz with ``scan_en``
+32 and 33 hold the fabric's own flops. A tile chain holds 1,262 or 1,263 flops and the
+fabric's own chains 1,348 and 1,349 (release run of ef632ad). Shift runs on ``clk`` at up to 100 MHz with ``scan_en``
 held at 1, which also opens the clock gate of every deque. Capture runs with ``scan_en`` at 0 and
 is covered by the ``func`` timing. The chains are stitched in placement order, so their order is
 known only from the final netlist. ASAP7's scan flop has only an inverting output, so each chain
@@ -264,9 +268,9 @@ capacitance. The views carry no on-chip variation: the chip's derates apply to t
 and the chip should derate their setup and hold checks as well (``set_timing_derate
 -cell_check``) or time the block flat. A clock-to-output arc holds the latest arrival only, so hold
 at a block output read through the view is optimistic by the spread between the earliest and the
-latest arrival (up to 33 ps at SS and 18 ps at FF on the run of 86a89cd, at ``fabric_idle``): time
+latest arrival (up to 37.2 ps at SS and 19.0 ps at FF in the release run, at ``fabric_idle``): time
 hold flat or keep that margin. An input pin is a lumped capacitance, so with a
-``BUFx2_ASAP7_75t_R`` driving it the view reads block inputs up to 4.8 ps off the netlist.
+``BUFx2_ASAP7_75t_R`` driving it the view reads block inputs up to 6.1 ps off the netlist (release run).
 
 The kit has one set of extraction rules, so the three SPEF files hold the same values. Each SDC
 names the register that its port budgets count from, so it reads in any SDC reader without further procedures.

@@ -23,4 +23,7 @@ picture where the layout was the subject.
    * - ``model/``
      - the protocol models and what they found
 
+``release-1.0.rst`` is the record of release 1.0's run: the clean-checkout ``make signoff``, the
+hand-off and the release runs of both levels.
+
 ``signoff.csv`` holds the figures of the sign-off runs that were recorded with ``--record``.

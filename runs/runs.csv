@@ -51,7 +51,7 @@ fabric-groute-3,wsf_fabric,groute,31.7,0,19.7,0,,74839,b3bb3d9
 fabric-route-9,wsf_fabric,route,,,,0,0 (13 iterations),74839,b3bb3d9
 fabric-final-4,wsf_fabric,final,8.2,0,7.1,0,0,74839,b3bb3d9
 fabric-groute-4,wsf_fabric,groute,31.0,0,19.7,0,,74839,86a89cd
-fabric-route-10,wsf_fabric,route,,,,0,0 (13 iterations),74839,86a89cd
+fabric-route-16,wsf_fabric,route,,,,0,0 (13 iterations),74839,86a89cd
 fabric-final-5,wsf_fabric,final,8.0,0,7.1,0,0,74839,86a89cd
 tile-final-4,wsf_tile,final,21.1,0,12.7,0,0 (8 iterations),7006,93aa07a (two clean clones; identical tiles)
 tile-final-5,wsf_tile,final,5.1,0,14.9,0,0 (8 iterations; 1 slew pin),7006,08b102d
@@ -80,4 +80,7 @@ fabric-route-15,wsf_fabric,route,,,,0,0 (8 iterations),74839,514480d tile; tree 
 fabric-eco-6,wsf_fabric,eco,19.3,,6.8,0,1 (M6 at u_tile5 edge; 34 iterations from the guides),74839,514480d tile; 0bb233a (Vt swaps; 106 hold cells)
 fabric-eco-7,wsf_fabric,eco,19.3,0,4.9,0,0 (Vt swaps only; no cell added; routed wires kept),74839,514480d tile; tree and route of 0bb233a; ECO of 2f35e47
 fabric-final-7,wsf_fabric,final,19.3,0,8.8,0,0,74839,514480d tile; tree and route of 0bb233a; ECO of 2f35e47 (SIGNOFF PASS)
-fabric-groute-10,wsf_fabric,groute,-3.3,-6.3,18.5,0,,74839,514480d tile; flow of ef632ad with clock_move.tcl sourced in the tree stage (trial; 1064+56 hold cells; not detail-routed)
+fabric-groute-10,wsf_fabric,groute,-3.3,-6.3,18.5,0,,74839,514480d tile; flow of ef632ad with clock_move.tcl sourced in the tree stage (trial; 1064+56 hold cells)
+fabric-route-16,wsf_fabric,route,,,,0,0 (clean at the 7th iteration; 271701 um of wire),74839,514480d tile; flow of ef632ad with clock_move.tcl sourced in the tree stage (trial at 8 threads; not through ECO or sign-off)
+tile-final-10,wsf_tile,final,11.6,0,14.5,0,0,7006,ef632ad (release 1.0: clean clone; one make signoff; SIGNOFF PASS; same layout as the clean clone of 514480d)
+fabric-final-8,wsf_fabric,final,19.3,0,8.8,0,0 (8 iterations),74839,ef632ad (release 1.0: clean clone; one make signoff; SIGNOFF PASS; same logs as fabric-final-7)

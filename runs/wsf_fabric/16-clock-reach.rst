@@ -113,6 +113,13 @@ committed script sourced; the two runs' logs are the same line for line, times a
      - 1,045
      - 1,120
 
+The trial then went through the route stage's detailed route as well, at eight threads (the
+flow routes at twelve, so the times do not compare, and a different thread count may route
+differently). It went clean at the 7th iteration (16,979, 3,376, 2,372, 99, 8, 8, 0), with
+271,701 um of wire and 235,476 vias, where record 15's fabric, at twelve threads, went clean at the
+8th (18,265, 4,106, 3,049, 205, 3, 1, 1, 0) with 279,842 um and 244,076 vias. It was not taken
+through the ECO, extraction or sign-off, so its timing after routing is not known.
+
 Decision
 --------
 
@@ -121,4 +128,6 @@ buffers' nets. With the buffers moved, the tree stage sees what global route see
 hold repair itself, but the fabric ends with about as many hold cells (1,120 against 1,045) and
 the same setup after global route. The move only shifts where the cells are added, so it was not
 taken into the flow, and the clean-checkout run of ef632ad went on with the tree stage unchanged.
-The trial did not go on to detailed routing or sign-off.
+The trial's shorter wiring (2.9% less wire) is a reason to try it again in a later round, through
+the ECO and sign-off; the fabric's worst VDD drop in sign-off (1.53%) also lies at
+``clkbuf_5_16__f_clk_top_net``, one of the far buffers.
