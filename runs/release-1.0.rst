@@ -36,7 +36,8 @@ It started at 01:18:40 and ended at 03:35:09 with exit status 0: 2 h 16 min of w
 
 Both sign-offs gave SIGNOFF PASS; every check passed or had nothing to judge (lock: the clone
 has no lock folder beside it, so nothing was compared there; ``signoff lock`` in the working
-checkout passed; frozen, antenna, rebuilt, faults and record: nothing listed or not applicable).
+checkout passed; frozen, antenna, rebuilt, faults, record and, at the tile, levels: nothing listed,
+nothing to compare or not applicable).
 
 .. list-table:: sign-off figures (``runs/signoff.csv``)
    :header-rows: 1

@@ -81,6 +81,7 @@ fabric-eco-6,wsf_fabric,eco,19.3,,6.8,0,1 (M6 at u_tile5 edge; 34 iterations fro
 fabric-eco-7,wsf_fabric,eco,19.3,0,4.9,0,0 (Vt swaps only; no cell added; routed wires kept),74839,514480d tile; tree and route of 0bb233a; ECO of 2f35e47
 fabric-final-7,wsf_fabric,final,19.3,0,8.8,0,0,74839,514480d tile; tree and route of 0bb233a; ECO of 2f35e47 (SIGNOFF PASS)
 fabric-groute-10,wsf_fabric,groute,-3.3,-6.3,18.5,0,,74839,514480d tile; flow of ef632ad with clock_move.tcl sourced in the tree stage (trial; 1064+56 hold cells)
-fabric-route-16,wsf_fabric,route,,,,0,0 (clean at the 7th iteration; 271701 um of wire),74839,514480d tile; flow of ef632ad with clock_move.tcl sourced in the tree stage (trial at 8 threads; not through ECO or sign-off)
+fabric-route-17,wsf_fabric,route,,,,0,0 (clean at the 7th iteration; 271701 um of wire),74839,514480d tile; flow of ef632ad with clock_move.tcl sourced in the tree stage (trial at 8 threads)
 tile-final-10,wsf_tile,final,11.6,0,14.5,0,0,7006,ef632ad (release 1.0: clean clone; one make signoff; SIGNOFF PASS; same layout as the clean clone of 514480d)
 fabric-final-8,wsf_fabric,final,19.3,0,8.8,0,0 (8 iterations),74839,ef632ad (release 1.0: clean clone; one make signoff; SIGNOFF PASS; same logs as fabric-final-7)
+fabric-final-9,wsf_fabric,final,17.2,0,1.5,0,0,74839,514480d tile; flow of ef632ad with clock_move.tcl sourced in the tree stage (trial; sign-off passes all but the record comparison; project checks not run)

@@ -117,8 +117,54 @@ The trial then went through the route stage's detailed route as well, at eight t
 flow routes at twelve, so the times do not compare, and a different thread count may route
 differently). It went clean at the 7th iteration (16,979, 3,376, 2,372, 99, 8, 8, 0), with
 271,701 um of wire and 235,476 vias, where record 15's fabric, at twelve threads, went clean at the
-8th (18,265, 4,106, 3,049, 205, 3, 1, 1, 0) with 279,842 um and 244,076 vias. It was not taken
-through the ECO, extraction or sign-off, so its timing after routing is not known.
+8th (18,265, 4,106, 3,049, 205, 3, 1, 1, 0) with 279,842 um and 244,076 vias.
+
+After the release run, the trial's routed fabric (routed at eight threads) went on through the ECO
+and final stages (the commands of ef632ad at twelve threads, run directly on the trial's databases in a development
+clone) and through the fabric's sign-off (``signoff run signoff/wsf_fabric.toml``, its own
+``--out``). The ECO swapped Vt only and added no cell (setup at SS +12.0 ps before and after, hold
+at FF +2.5 ps before, +7.3 ps after). The sign-off passed every check but ``record``, which
+compares the run's figures with the release's in ``runs/signoff.csv`` and failed on the wire
+length, as a different layout must:
+
+.. code-block:: text
+
+   FAIL  record       23 of 24 items passed, 0 s
+           fail wire_length_um: 2.717e+05, recorded as 2.7984e+05 (within 5.6e+03)
+   SIGNOFF FAIL wsf_fabric (not signed off): 28 passed; failed: record; ...
+
+.. list-table:: fabric sign-off, release 1.0 against the trial
+   :header-rows: 1
+
+   * - 
+     - release 1.0
+     - trial
+   * - setup at SS
+     - +19.3 ps
+     - +17.2 ps
+   * - hold at FF
+     - +8.8 ps
+     - +1.5 ps (``core_push_valid[26]`` to ``u_tile6/core_push_valid[2]``)
+   * - port-register skew, SS and FF
+     - 24.5 and 33.4 ps
+     - 17.4 and 18.6 ps
+   * - static IR drop, VDD and VSS
+     - 1.53% and 1.15%
+     - 1.45% and 1.25%
+   * - cell area, wire
+     - 3,007.5 um\ :sup:`2`, 279,843 um
+     - 2,954.6 um\ :sup:`2`, 271,700 um
+   * - power under the virus, TT
+     - 87.16 mW
+     - 86.95 mW
+
+The project's own checks (flat timing, clock spread, scan, IR at each placement) did not run on
+the trial.
+
+.. image:: 16-trial-final.png
+   :width: 100%
+
+The trial's final database, drawn as the release's (``flow/fabric/picture.tcl``).
 
 Decision
 --------
@@ -128,6 +174,8 @@ buffers' nets. With the buffers moved, the tree stage sees what global route see
 hold repair itself, but the fabric ends with about as many hold cells (1,120 against 1,045) and
 the same setup after global route. The move only shifts where the cells are added, so it was not
 taken into the flow, and the clean-checkout run of ef632ad went on with the tree stage unchanged.
-The trial's shorter wiring (2.9% less wire) is a reason to try it again in a later round, through
-the ECO and sign-off; the fabric's worst VDD drop in sign-off (1.53%) also lies at
-``clkbuf_5_16__f_clk_top_net``, one of the far buffers.
+The trial signs off as well, with less wire, cell area and port skew, but with hold at FF down
+to +1.5 ps, and the project's checks have not run on it. Taking it into the flow would change the
+released layout, so it waits for a later round; the fabric's worst VDD drop in release 1.0's
+sign-off (1.53%) lies at ``clkbuf_5_16__f_clk_top_net``, one of the far buffers, and the trial's at
+another branch buffer (1.45%).
