@@ -57,13 +57,15 @@ check-utilization:
 	TILE_ROOT=$(CURDIR) CHECK_FLOORPLAN_ODB=$(TILE_BUILD)/scan/3_scan.odb CHECK_PLACED_ODB=$(CHECKS_TILE_PLACED) CHECK_FINAL_ODB=$(CHECKS_TILE_FINAL) \
 	  $(CHECKS_OPENROAD) $(CHECKS_DIR)/utilization.tcl 2>&1 | grep -E '^(FAIL|PASS|floorplan|placed|final|Error)'; exit $${PIPESTATUS[0]}
 
-# Spare cells of both levels against the plan, on the latest databases
+# Spare cells of both levels against the plan, on the latest databases, with the listed changes
+# mapped onto them (SPARE_CHANGES names another list, such as a planted case)
+SPARE_CHANGES ?= flow/common/spare_changes.txt
 check-spares:
 	@mkdir -p $(CHECKS_BUILD)
 	@failed=0; \
 	for level in tile fabric; do \
 	  if [ $$level = tile ]; then odb=$(CHECKS_TILE_LATEST); else odb=$(CHECKS_FABRIC_LATEST); fi; \
-	  TILE_ROOT=$(CURDIR) CHECK_LEVEL=$$level CHECK_ODB=$$odb FABRIC_SPARE_CELLS="$(FABRIC_SPARE_CELLS)" \
+	  TILE_ROOT=$(CURDIR) CHECK_LEVEL=$$level CHECK_ODB=$$odb CHECK_SPARE_CHANGES=$(abspath $(SPARE_CHANGES)) FABRIC_SPARE_CELLS="$(FABRIC_SPARE_CELLS)" \
 	    FABRIC_SPARE_VT=$(FABRIC_SPARE_VT) FABRIC_SPARE_PITCH=$(FABRIC_SPARE_PITCH) FABRIC_SPARE_REACH=$(FABRIC_SPARE_REACH) \
 	    $(CHECKS_OPENROAD) $(CHECKS_DIR)/spares.tcl > $(CHECKS_BUILD)/spares_$$level.log 2>&1; \
 	  status=$$?; \

@@ -1,11 +1,11 @@
 # Spare cells of a level held to the plan, for the floorplan check and the spare check
 
-# Spares of a level against its plan: each site's cluster complete, named in order, held within
-# 5 um of its site, on the supplies, inputs on its own tie, gate outputs open, flops clocked, on
-# scan_en and stitched, and every point of the covered boxes within reach um (along x and y) of a
-# cluster.
+# Spares of a level against its plan: each site's cluster complete, named in order, its centre
+# held within drift um of its site, on the supplies, inputs on its own tie, gate outputs open,
+# flops clocked, on scan_en and stitched, and every point of the covered boxes within reach um
+# (along x and y) of the farthest cell of some cluster.
 # Returns the problems found; the figures go to spare_figures.
-proc spare_verify {block sites cells vt covered reach} {
+proc spare_verify {block sites cells vt covered reach {drift 2.0}} {
   global spare_figures
   set dbu [$block getDbUnitsPerMicron]
   set problems {}
@@ -15,8 +15,9 @@ proc spare_verify {block sites cells vt covered reach} {
   foreach name $cells { dict set expected_masters [spare_kind ${name}_ASAP7_75t_$vt] ${name}_ASAP7_75t_$vt }
 
   # Clusters, site by site
-  set centres {}
+  set extents {}
   set worst_offset 0
+  set worst_drift 0
   set site_index 0
   foreach site $sites {
     lassign $site site_x site_y
@@ -50,7 +51,6 @@ proc spare_verify {block sites cells vt covered reach} {
       incr sum_y $y
       set offset [expr {abs($x - $site_x) + abs($y - $site_y)}]
       set worst_offset [expr {max($worst_offset, $offset)}]
-      if {$offset > 5 * $dbu} { lappend problems [format "%s lies %.1f um from its site" $name [expr {$offset / double($dbu)}]] }
       if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} { lappend problems "$name is [$inst getPlacementStatus], not held" }
       set flop [string match SDF* [[$inst getMaster] getName]]
       if {$flop == [$inst isDoNotTouch]} { lappend problems "$name has dont_touch [$inst isDoNotTouch]" }
@@ -90,13 +90,20 @@ proc spare_verify {block sites cells vt covered reach} {
         }
       }
     }
-    lappend centres [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    set centre_x [expr {$sum_x / [llength $members]}]
+    set centre_y [expr {$sum_y / [llength $members]}]
+    set cluster_drift [expr {abs($centre_x - $site_x) + abs($centre_y - $site_y)}]
+    set worst_drift [expr {max($worst_drift, $cluster_drift)}]
+    if {$cluster_drift > $drift * $dbu} {
+      lappend problems [format "cluster %d lies %.1f um from its site, over %.1f um" $site_index [expr {$cluster_drift / double($dbu)}] $drift]
+    }
+    lappend extents [spare_extent $members]
     incr site_index
   }
   set extra [expr {[llength [spare_instances $block]] - $site_index * (1 + [llength $cells])}]
   if {$extra} { lappend problems "$extra spare instances beyond the plan's" }
 
-  # Reach, on a 1 um raster of the covered boxes
+  # Reach, on a 1 um raster of the covered boxes, to each cluster's farthest cell
   set worst 0
   set worst_point {}
   set step $dbu
@@ -105,9 +112,8 @@ proc spare_verify {block sites cells vt covered reach} {
     for {set x $x1} {$x <= $x2} {incr x $step} {
       for {set y $y1} {$y <= $y2} {incr y $step} {
         set nearest ""
-        foreach centre $centres {
-          lassign $centre centre_x centre_y
-          set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        foreach extent $extents {
+          set distance [spare_farthest $extent $x $y]
           if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
         }
         if {$nearest ne "" && $nearest > $worst} {
@@ -117,7 +123,7 @@ proc spare_verify {block sites cells vt covered reach} {
       }
     }
   }
-  if {![llength $centres]} {
+  if {![llength $extents]} {
     lappend problems "no cluster to measure the reach from"
     set worst [expr {1e9 * $dbu}]
   } elseif {$worst > $reach * $dbu} {
@@ -137,8 +143,36 @@ proc spare_verify {block sites cells vt covered reach} {
   }
   set spare_figures [list sites [llength $sites] cells [llength [spare_instances $block]] area $spare_area \
     share [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}] reach [expr {$worst / double($dbu)}] \
-    offset [expr {$worst_offset / double($dbu)}]]
+    offset [expr {$worst_offset / double($dbu)}] drift [expr {$worst_drift / double($dbu)}]]
   return $problems
+}
+
+# Extremes of x + y and x - y over a set of cells, from which the Manhattan distance of a point
+# to the farthest of them follows without visiting each cell
+proc spare_extent {insts} {
+  set extent {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set sum [expr {$x + $y}]
+    set difference [expr {$x - $y}]
+    if {![llength $extent]} {
+      set extent [list $sum $sum $difference $difference]
+      continue
+    }
+    lassign $extent sum_low sum_high difference_low difference_high
+    set extent [list [expr {min($sum_low, $sum)}] [expr {max($sum_high, $sum)}] \
+      [expr {min($difference_low, $difference)}] [expr {max($difference_high, $difference)}]]
+  }
+  return $extent
+}
+
+proc spare_farthest {extent x y} {
+  lassign $extent sum_low sum_high difference_low difference_high
+  set sum [expr {$x + $y}]
+  set difference [expr {$x - $y}]
+  return [expr {max($sum - $sum_low, $sum_high - $sum, $difference - $difference_low, $difference_high - $difference)}]
 }
 
 # Whether a net reaches a port backwards through buffers and inverters, clock ones included
@@ -154,4 +188,209 @@ proc spare_reaches_port {net port} {
     set net [[$inst findITerm A] getNet]
   }
   return 0
+}
+
+# Listed changes, as dicts, from the changes file for one level
+proc spare_read_changes {path level} {
+  set changes {}
+  set file [open $path]
+  set number 0
+  while {[gets $file line] >= 0} {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] < 7} { close $file; error "$path line $number: too few fields" }
+    lassign $line id change_level unit copies anchor gate_levels
+    if {$change_level ni {tile fabric}} { close $file; error "$path line $number: unknown level $change_level" }
+    if {![string is integer -strict $gate_levels]} { close $file; error "$path line $number: gate levels $gate_levels" }
+    if {$change_level ne $level} continue
+    if {$copies eq "-"} {
+      set numbers {{}}
+    } elseif {[regexp {^(\d+)-(\d+)$} $copies -> first last]} {
+      set numbers {}
+      for {set copy $first} {$copy <= $last} {incr copy} { lappend numbers $copy }
+    } elseif {[string is integer -strict $copies]} {
+      set numbers [list $copies]
+    } else {
+      close $file
+      error "$path line $number: copies $copies"
+    }
+    set demand {}
+    foreach name [lrange $line 6 end] { dict incr demand [spare_kind ${name}_ASAP7_75t_L] }
+    lappend changes [dict create id $id unit $unit numbers $numbers anchor [split $anchor ,] levels $gate_levels \
+      demand $demand cells [lrange $line 6 end]]
+  }
+  close $file
+  return $changes
+}
+
+# Clusters as found in the database: each tie cell and the spares whose inputs are still on its net.
+# A spare that a change has taken leaves its tie, so it no longer counts.
+proc spare_found_clusters {block} {
+  set clusters {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_tielo_(\d+)$} [$inst getName] -> index]} continue
+    set tie_net [[$inst findITerm L] getNet]
+    set members [list $inst]
+    set free {}
+    if {$tie_net ne "NULL"} {
+      foreach iterm [$tie_net getITerms] {
+        set member [$iterm getInst]
+        if {$member eq $inst || [lsearch -exact $members $member] >= 0} continue
+        lappend members $member
+        dict incr free [spare_kind [[$member getMaster] getName]]
+      }
+    }
+    dict set clusters $index [dict create extent [spare_extent $members] free $free]
+  }
+  return $clusters
+}
+
+# The free cells of a cluster after one copy's demand, or NONE. Buffers go last, so that a BUFx4
+# can make up for a missing BUFx2 after the demand for BUFx4 itself.
+proc spare_take {free demand} {
+  foreach kind [lsort -command {apply {{a b} {expr {($a eq "bufx2") - ($b eq "bufx2")}}}} [dict keys $demand]] {
+    set count [dict get $demand $kind]
+    set have [expr {[dict exists $free $kind] ? [dict get $free $kind] : 0}]
+    if {$kind eq "bufx2" && $have < $count} {
+      set large [expr {[dict exists $free bufx4] ? [dict get $free bufx4] : 0}]
+      if {$have + $large < $count} { return NONE }
+      dict set free bufx2 0
+      dict set free bufx4 [expr {$large - ($count - $have)}]
+      continue
+    }
+    if {$have < $count} { return NONE }
+    dict set free $kind [expr {$have - $count}]
+  }
+  return $free
+}
+
+# Copies to clusters, each copy from one cluster within its reach, by search over the copies with
+# the fewest candidates first. Returns copy-cluster pairs, or NONE.
+proc spare_assign {order candidates free demand} {
+  if {![llength $order]} { return {} }
+  set copy [lindex $order 0]
+  foreach cluster [dict get $candidates $copy] {
+    set left [spare_take [dict get $free $cluster] $demand]
+    if {$left eq "NONE"} continue
+    set rest [spare_assign [lrange $order 1 end] $candidates [dict replace $free $cluster $left] $demand]
+    if {$rest ne "NONE"} { return [concat [list $copy $cluster] $rest] }
+  }
+  return NONE
+}
+
+# Every listed change of a level mapped onto the clusters within reach um of each of its copies.
+# A copy stands at the centre of its anchor cells, and a cluster is within its reach when the
+# cluster's farthest cell is. Each change is mapped on its own, a spare counted once across its
+# copies. The whole list is then mapped in file order on what the changes before it left, as a
+# figure only. Returns the problems; one line a change goes to spare_mapping.
+proc spare_map_changes {block changes reach gate_ps wire_ps} {
+  global spare_mapping
+  set dbu [$block getDbUnitsPerMicron]
+  set problems {}
+  set spare_mapping {}
+  set clusters [spare_found_clusters $block]
+  if {![dict size $clusters]} { return [list "no spare cluster to map the changes onto"] }
+  set names {}
+  foreach inst [$block getInsts] {
+    lappend names [list [string map {\\ {}} [$inst getName]] $inst]
+  }
+  set everything_free [dict map {index cluster} $clusters { dict get $cluster free }]
+  set list_free $everything_free
+  set list_made {}
+
+  foreach change $changes {
+    set id [dict get $change id]
+    set demand [dict get $change demand]
+
+    # Copies and their clusters in reach
+    set candidates {}
+    set anchors {}
+    set missing 0
+    foreach copy [dict get $change numbers] {
+      set prefixes [lmap prefix [dict get $change anchor] { string map [list % $copy] [lindex [split $prefix :] 0] }]
+      set sum_x 0
+      set sum_y 0
+      set count 0
+      foreach pair $names {
+        lassign $pair name inst
+        foreach prefix $prefixes {
+          if {[string first $prefix $name] != 0} continue
+          set box [$inst getBBox]
+          incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+          incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+          incr count
+          break
+        }
+      }
+      if {!$count} {
+        lappend problems "$id: no cell matches [join $prefixes ,]"
+        set missing 1
+        continue
+      }
+      set x [expr {$sum_x / $count}]
+      set y [expr {$sum_y / $count}]
+      set near {}
+      dict for {index cluster} $clusters {
+        set distance [spare_farthest [dict get $cluster extent] $x $y]
+        if {$distance <= $reach * $dbu} { lappend near [list $index $distance] }
+      }
+      dict set candidates $copy [lmap pair [lsort -integer -index 1 $near] { lindex $pair 0 }]
+      dict set anchors $copy [list $x $y]
+    }
+    if {$missing} continue
+
+    # Search, copies with the fewest candidates first
+    set order [lmap pair [lsort -integer -index 1 [lmap copy [dict keys $candidates] { list $copy [llength [dict get $candidates $copy]] }]] { lindex $pair 0 }]
+    set mapping [spare_assign $order $candidates $everything_free $demand]
+    set copies [llength [dict get $change numbers]]
+    set reachable [lsort -integer -unique [concat {*}[dict values $candidates]]]
+    if {$mapping eq "NONE"} {
+      set held {}
+      foreach kind [dict keys $demand] {
+        set total 0
+        foreach index $reachable {
+          set free [dict get $everything_free $index]
+          if {[dict exists $free $kind]} { incr total [dict get $free $kind] }
+        }
+        lappend held "$total [string toupper $kind]"
+      }
+      set needed {}
+      dict for {kind count} $demand { lappend needed "[expr {$count * $copies}] [string toupper $kind]" }
+      set whole 0
+      foreach index $reachable {
+        if {[spare_take [dict get $everything_free $index] $demand] ne "NONE"} { incr whole }
+      }
+      lappend problems [format "%s %s: %d copies cannot be made within %.1f um; they need %s, the clusters in reach (%s) hold %s, and %d of them can make a whole copy" \
+        $id [dict get $change unit] $copies $reach [join $needed ", "] [expr {[llength $reachable] ? [join $reachable " "] : "none"}] [join $held ", "] $whole]
+      lappend spare_mapping [format "%s %s: %d copies, not made, clusters in reach %s" $id [dict get $change unit] $copies \
+        [expr {[llength $reachable] ? [join $reachable " "] : "none"}]]
+      continue
+    }
+
+    # Detour and delay of the copy farthest from its cluster
+    set farthest 0
+    set used {}
+    foreach {copy index} $mapping {
+      lassign [dict get $anchors $copy] x y
+      set farthest [expr {max($farthest, [spare_farthest [dict get [dict get $clusters $index] extent] $x $y])}]
+      lappend used $index
+    }
+    set farthest_um [expr {$farthest / double($dbu)}]
+    set delay [expr {[dict get $change levels] * $gate_ps + 2 * $farthest_um * $wire_ps}]
+    lappend spare_mapping [format "%s %s: %d copies from clusters %s (in reach %s), farthest cell %.1f um, %d levels, about %.0f ps" \
+      $id [dict get $change unit] $copies [join [lsort -integer -unique $used] " "] [join $reachable " "] $farthest_um \
+      [dict get $change levels] $delay]
+
+    # The whole list, on what the changes before this one left
+    set list_mapping [spare_assign $order $candidates $list_free $demand]
+    if {$list_mapping ne "NONE"} {
+      foreach {copy index} $list_mapping {
+        dict set list_free $index [spare_take [dict get $list_free $index] $demand]
+      }
+      lappend list_made $id
+    }
+  }
+  lappend spare_mapping "whole list in one change: [llength $list_made] of [llength $changes] made ([join $list_made " "])"
+  return $problems
 }

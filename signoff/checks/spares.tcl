@@ -36,8 +36,19 @@ if {$level eq "tile"} {
 
 set problems [spare_verify $block $sites $::env(${prefix}_SPARE_CELLS) $::env(${prefix}_SPARE_VT) $covered $::env(${prefix}_SPARE_REACH)]
 foreach problem [lrange $problems 0 19] { puts "FAIL spares: $problem" }
-puts [format "wsf_%s: %d clusters, %d cells, %.1f um2 (%.2f%% of cell area), every point within %.1f um of a cluster (limit %s), cells up to %.1f um from their sites  from %s" \
+puts [format "wsf_%s: %d clusters, %d cells, %.1f um2 (%.2f%% of cell area), every point within %.1f um of a cluster's farthest cell (limit %s), clusters up to %.1f um from their sites  from %s" \
   $level [dict get $spare_figures sites] [dict get $spare_figures cells] [dict get $spare_figures area] [dict get $spare_figures share] \
-  [dict get $spare_figures reach] $::env(${prefix}_SPARE_REACH) [dict get $spare_figures offset] $::env(CHECK_ODB)]
+  [dict get $spare_figures reach] $::env(${prefix}_SPARE_REACH) [dict get $spare_figures drift] $::env(CHECK_ODB)]
+
+# Listed changes onto the clusters in reach
+# A gate level is taken as 20 ps and a micron of detour as 1 ps at SS (specification, Spare cells).
+set changes_path [expr {[info exists ::env(CHECK_SPARE_CHANGES)] ? $::env(CHECK_SPARE_CHANGES) : "$::env(TILE_ROOT)/flow/common/spare_changes.txt"}]
+if {![file exists $changes_path]} { fail "missing $changes_path" }
+if {[catch {spare_read_changes $changes_path $level} changes]} { fail $changes }
+if {![llength $changes]} { fail "no listed change of wsf_$level in $changes_path" }
+set mapping_problems [spare_map_changes $block $changes $::env(${prefix}_SPARE_REACH) 20 1.0]
+foreach line $spare_mapping { puts "wsf_$level $line" }
+foreach problem $mapping_problems { puts "FAIL spares: $problem" }
+set problems [concat $problems $mapping_problems]
 if {[llength $problems]} { fail "[llength $problems] problems" }
 puts "PASS spares: wsf_$level"
