@@ -372,14 +372,17 @@ The sizing rule sets ``DEQUE_DEPTH`` within 8 to 14 to come nearest 25,000 cells
      - 25,000
      - 25,051
      - 5,500 (at depth 12)
-     - 4,977
+     - 5,049 (4,977 at the first synthesis)
    * - ``wsf_fabric`` own logic
      - 12,000
      - 10,091 after synthesis
      - about 2,100
-     - 2,122
+     - 2,697 (2,122 at the first synthesis)
 
-The locked ceilings are 50,000 cells for the tile and 24,000 for the top's own logic.
+The measured flops are those of the release run of ef632ad, as its scan check traced them on the
+final databases, and the release 1.0.1 run traced the same. The ring change added 72 of them to the
+tile and 576 to the top, as below. The locked ceilings are 50,000 cells for the tile and 24,000 for
+the top's own logic.
 
 The deque entries are 4 x 8 x 64 = 2,048 flops a tile. The first plan counted 3,072 of them at
 depth 12, and the pop and push ports hold about 1,000 flops more than it counted (the presented
@@ -709,10 +712,12 @@ interface specification, section Reset.
 Scan
 ====
 
-Every flop is a scan flop, stitched in placement order. Each tile has four chains of 1,244 flops,
-and the top has two chains of its own, of 1,061 flops each. Fabric chain 4t+c is chain c of tile
-t, and chains 32 and 33 are the top's, so the fabric has 34 chains. At the 100 MHz shift clock a
-1,244-flop chain loads in 12.4 us.
+Every flop is a scan flop, stitched in placement order. Each tile has four chains of 1,262 or
+1,263 flops, and the top has two chains of its own, of 1,348 and 1,349 flops (release run of
+ef632ad). The spare flops add four to each tile chain and 23 and 24 to the top's (see Spare
+cells). Fabric chain 4t+c is chain c of tile t, and chains 32 and 33 are the top's, so the fabric
+has 34 chains. At the 100 MHz shift clock the longest chain, 1,373 flops with the spares, loads in
+13.7 us.
 
 The clock gate of each deque is an ``ICGx1`` behind ``wsf_clock_gate`` with its SE pin on
 ``scan_en``, so all entry flops are clocked during shift. ``scan_en`` is static in each mode. The
@@ -728,7 +733,7 @@ Spare cells
 
 Both levels carry spare cells from placement on, so that a late change to the logic can be made
 in the metal layers alone. The spares stand in clusters, on a grid over the tile's core and along
-every channel and edge strip of the fabric. A cluster holds one tie-low cell and twelve spare
+every channel and edge strip of the fabric. A cluster holds one tie-low cell and seventeen spare
 cells. Every input of a spare gate and the D pin of the spare flop are tied to the cluster's own
 tie cell, and every gate output is left open. A change therefore only rewires: an input leaves the
 tie net for its new signal, and an output is joined to its new load.
@@ -747,30 +752,30 @@ tie net for its new signal, and an output is joined to its new load.
    * - inverter
      - ``spare_inv_N``
      - INVx1
-     - 1
-     - 16
-     - 47
+     - 3
+     - 48
+     - 141
      - 0.044
    * - NAND
      - ``spare_nand2_N``
      - NAND2x1
-     - 2
-     - 32
-     - 94
+     - 3
+     - 48
+     - 141
      - 0.087
    * - NOR
      - ``spare_nor2_N``
      - NOR2x1
-     - 1
-     - 16
-     - 47
+     - 2
+     - 32
+     - 94
      - 0.087
    * - AOI
      - ``spare_aoi21_N``
      - AOI21x1
-     - 1
-     - 16
-     - 47
+     - 2
+     - 32
+     - 94
      - 0.117
    * - OAI
      - ``spare_oai21_N``
@@ -824,21 +829,30 @@ tie net for its new signal, and an output is joined to its new load.
    * - cluster
      -
      -
-     - 13 cells
+     - 18 cells
      - 16 clusters
      - 47 clusters
-     - 1.604
+     - 1.983
+
+The tile's 16 clusters take 31.7 um\ :sup:`2`, 0.81% of the scan cell area at floorplan and
+0.78% of the placed tile's cell area (tile placement of the 18-cell clusters,
+``runs/wsf_tile/17-spare-changes.rst``). The fabric's 47 take 93.2 um\ :sup:`2`, about 3.3% of
+the top's own cell area. That share is an estimate from the fabric placed with the earlier
+13-cell clusters, where 75.4 um\ :sup:`2` were 2.67% (``runs/wsf_fabric/19-spares.rst``), since
+the fabric has not been placed with the new ones.
 
 The kit has no mux cell, so a 2:1 mux is the AO22 with the select on one AND pair and its inverse
-(from the cluster's inverter or from a net that already carries it) on the other. The spares are
-LVT, the faster of the two flavours that synthesis maps to, because a metal-only change cannot
-change a cell's Vt later. They hold no SLVT, so they leave the SLVT share as it is.
+(from one of the cluster's inverters or from a net that already carries it) on the other. The
+AO22 does not invert, and the scan flop gives only QN, so a register made from spares either
+keeps its value inverted or spends an inverter on its hold loop. The spares are LVT, the faster of
+the two flavours that synthesis maps to, because a metal-only change cannot change a cell's Vt
+later. They hold no SLVT, so they leave the SLVT share as it is.
 
 Names
 -----
 
 N counts each kind over the level in cluster order, so cluster s holds ``spare_KIND_s`` of a kind
-with one cell in a cluster and ``spare_KIND_2s`` and ``spare_KIND_2s+1`` of a kind with two. Its
+with one cell in a cluster, and ``spare_KIND_ks`` to ``spare_KIND_ks+k-1`` of a kind with k. Its
 tie cell is ``spare_tielo_s`` and drives the net ``spare_tielo_s_net``. Tile clusters are numbered
 row by row from the south-west corner of the core, four to a row. Fabric clusters are numbered
 channel by channel: first the vertical channels from west to east (the west strip is the first and
@@ -846,124 +860,165 @@ the east strip the last), each from south to north, then the central channel's f
 west to east, each from west to east. The placement stage of each level prints the count, and the
 spare check lists every cluster against this order.
 
-Contents of a cluster
----------------------
+Listed changes
+--------------
 
 A cluster is sized from the changes that we can foresee in the units where a late fix is most
-likely: the deque and its arbiter, the push port, the thief, the steal engine's filter and the ring
-port in the tile, and the ring stop, the distributor, the configuration decoder and the idle
-detector in the fabric. Each change below is written as the cells that one copy of it needs. A
-change to a unit that is repeated is made in every copy, four times in a tile for the per-core
-units and eight times in the fabric for a ring stop.
+likely: the deque and its arbiter, the push port, the steal engine's filter, the configuration
+registers and the ring port in the tile, and the ring stop, the distributor, the configuration
+decoder and the idle detector in the fabric. Each change is sketched in gates of the spare kinds
+below, and the cells of one copy are counted from the sketch. A change to a unit that is repeated
+is made in every copy, four times in a tile for the per-core units and eight times in the fabric
+for a ring stop or a tile's credit counter. Every copy ends in a buffer on the net that it
+lengthens (a BUFx4 may stand in for a BUFx2), and that buffer counts as one of its gate levels.
+
+The list is kept in ``flow/common/spare_changes.txt``, one line a change with its copies, the
+cells that place a copy (its anchor), its gate levels and the cells of one copy. The spare check
+and the slack script read it, and the tables below are copied from it. A name with a prime is the
+changed signal, which takes over the loads of the name without it.
 
 .. list-table:: Small changes to the tile
    :header-rows: 1
-   :widths: 6 24 46 16 8
+   :widths: 5 16 27 30 14 4 4
 
    * - Id
      - Unit
      - Change
+     - Gate sketch
      - Cells a copy
      - Copies
+     - Levels
    * - T1
      - ``wsf_take_steal_arbiter``
      - a steal is refused at count two as well when a take is requested, so the core keeps two
-     - OAI21, NAND2, INV
+     - ``steal_grant'`` = INV(NAND2(``steal_grant``, OAI21(``one``, ``count_is_two``,
+       ``take_request``)))
+     - OAI21, NAND2, INV, BUF
+     - 4
      - 4
    * - T2
      - ``wsf_push_port``
      - a distributor push waits one cycle after a core push was refused, from a flop that holds
        the refusal
-     - SDFH, NOR2, INV
+     - flop D = NOR2(INV(``core_valid``), ``core_go``), ``dist_go'`` = INV(NAND2(``dist_go``,
+       QN))
+     - SDFH, 2 INV, NOR2, NAND2, BUF
      - 4
-   * - T3
-     - ``wsf_thief``
-     - the probe condition counts the kept slot too, so the threshold compare takes a carry into
-       its lowest bit
-     - 2 XOR2, 2 NAND2, AOI21
-     - 4
+     - 3
    * - T4
      - ``wsf_steal_engine``
-     - the filter also refuses a tail whose flow ID has its top bit set while a new configuration
-       bit is on (one term for each deque)
-     - AOI21, NAND2
+     - the filter also refuses a tail whose flow ID has its top bit set while the bit of T5 is
+       on (one term for each deque)
+     - ``eligible'`` = AOI21(tail bit 62, T5's bit, INV(``eligible``))
+     - AOI21, INV, BUF
      - 4
+     - 3
    * - T5
      - ``wsf_tile_config``
-     - the configuration bit of T4: register, write decode and load mux
-     - SDFH, AO22, NOR2, INV
+     - the bit of T4, as bit 1 of the monitor register (address 4), whose write decode it shares
+     - held inverted, so that QN is the bit: D = NAND2(INV(``reset``), AO22(``write_monitor``,
+       data bit 1, INV(``write_monitor``), QN))
+     - SDFH, AO22, 2 INV, NAND2, BUF
      - 1
+     - 4
    * - T6
      - ``wsf_ring_port``
-     - the answer queue reports room only with two entries free
-     - NAND2, NOR2
+     - the answer queue reports room only with both entries free
+     - ``answer_room'`` = NOR2(``queue_count[1]``, ``queue_count[0]``)
+     - NOR2, BUF
      - 1
+     - 2
    * - T7
      - ``wsf_deque``
      - the tail atomic flag is cleared when a push meets the steal of the last entry
-     - AOI21, INV
+     - ``tail_atomic_next'`` = AOI21(``one``, INV(NAND2(``push_accept``, ``steal_grant``)),
+       INV(``tail_atomic_next``))
+     - AOI21, NAND2, 2 INV, BUF
      - 4
-   * - T8
-     - any
-     - a net that a change lengthens is buffered
-     - BUFx2 or BUFx4
-     - one for each copy above
+     - 4
 
 .. list-table:: Small changes to the fabric top
    :header-rows: 1
-   :widths: 6 24 46 16 8
+   :widths: 5 16 27 30 14 4 4
 
    * - Id
      - Unit
      - Change
+     - Gate sketch
      - Cells a copy
      - Copies
+     - Levels
    * - F1
      - ``wsf_ring_stop``
      - a stop marks a slot after 12 cycles of waiting instead of 16
-     - AOI21, INV
+     - ``tile_patient'`` = INV(NAND2(``tile_wait[3]``, ``tile_wait[2]``)), so the count stops
+       at 12
+     - NAND2, INV, BUF
      - 8
+     - 3
    * - F2
      - ``wsf_ring_stop``
      - a stop's mark is released as well when its own flit enters another stop's marked slot
-     - NOR2, OAI21
+     - ``holds_mark`` in its own hold term becomes NOR2(QN, INV(NAND2(``tile_to_slot``,
+       ``slot_marked``)))
+     - NAND2, INV, NOR2, BUF
      - 8
+     - 4
    * - F3
      - ``wsf_ingress_distributor``
      - the flow hash folds two more flow ID bits
-     - 2 XOR2
+     - ``flow_hash[5:4]'`` = XOR2(``flow_hash[5:4]``, ``flow_id[15:14]``), each buffered to the
+       table's select
+     - 2 XOR2, 2 BUF
      - 1
+     - 2
    * - F4
      - ``wsf_ingress_distributor``
      - a tile's credit count keeps one receive FIFO entry in reserve
-     - NAND2, NOR2
+     - ``credit_available'`` = INV(NOR2(``credit[2]``, ``credit[1]``))
+     - NOR2, INV, BUF
      - 8
+     - 3
    * - F5
      - ``wsf_config_decoder``
-     - a new fabric-top register bit: register, write decode and load mux
-     - SDFH, AO22, NOR2, INV
+     - a new fabric-top register bit at address 0x40 of target 15, with its own write decode
+     - write = NOR2(NAND2(the table write's target-15 beat, ``address[6]``), ``address[7]``),
+       held inverted: D = NAND2(INV(``reset``), AO22(write, data bit 0, INV(write), QN))
+     - SDFH, AO22, 2 NAND2, NOR2, 2 INV, BUF
      - 1
+     - 6
    * - F6
      - ``wsf_idle_detector``
      - the quiet window grows from 16 to 32 cycles, one more counter bit
-     - SDFH, XOR2, NAND2, INV
+     - carry = NAND2(``quiet_cycles[4]``, INV(its next value)), D = NOR2(NAND2(``quiet``,
+       NAND2(QN, carry)), ``reset``); QN becomes the count's enable and the new bit drives
+       ``fabric_idle``
+     - SDFH, 3 NAND2, NOR2, INV, BUF
      - 1
+     - 6
    * - F7
      - ``wsf_ring_stop`` (stop 0)
      - the configuration priority passes after every configuration flit
-     - XOR2, AOI21
+     - ``config_first`` D' = NOR2(INV(D), ``config_taken``)
+     - INV, NOR2, BUF
      - 1
-   * - F8
-     - any
-     - a net that a change lengthens is buffered
-     - BUFx2 or BUFx4
-     - one for each copy above
+     - 3
 
-A cluster holds, of each kind, the most that one copy of any change needs: two NAND2 (T3), two
-XOR2 (T3, F3) and one of every other kind. One copy of any change is then made from a single
-cluster, within the reach below. The buffers come in two sizes, because a change that moves a
-load across a channel of the fabric needs more than a BUFx2. The whole of either list, made in one
-ECO, fits in what the level holds:
+Two entries of the earlier list are gone. The thieves' change (the probe condition counting the
+kept slot) changes no decision, because a probe already waits for an empty kept slot, so it was
+dropped. The buffering of a lengthened net is no longer a change of its own but the last gate of
+every copy.
+
+A cluster holds, of each kind, the most that one copy of any change needs: three NAND2 (F6), two
+INV (T2, T5, T7, F5), two XOR2 and two buffers (F3) and one of every other kind. It holds a third
+INV, a second NOR2 and a second AOI21 as well, so that one cluster can make two copies of the
+changes that crowd into few clusters. The steal engine of T4 stands in the north middle of the tile
+with two or three clusters in reach, and its four copies need four AOI21 there. The earlier
+13-cell cluster had one AOI21, one INV and one NOR2 and failed T2, T4, T5 and T7 of this list on
+the routed tile of ``runs/wsf_tile/16-spares.rst``.
+
+Each level holds far more of each kind than its whole list needs. The buffers count BUFx2 and
+BUFx4 together.
 
 .. list-table:: Cells that each whole list needs, against those placed
    :header-rows: 1
@@ -975,34 +1030,34 @@ ECO, fits in what the level holds:
      - Fabric list
      - Fabric placed
    * - INV
-     - 13
-     - 16
-     - 10
-     - 47
+     - 26
+     - 48
+     - 28
+     - 141
    * - NAND2
-     - 17
-     - 32
-     - 9
-     - 94
+     - 13
+     - 48
+     - 21
+     - 141
    * - NOR2
-     - 6
-     - 16
-     - 17
-     - 47
+     - 5
+     - 32
+     - 19
+     - 94
    * - AOI21
-     - 12
-     - 16
-     - 9
-     - 47
+     - 8
+     - 32
+     - 0
+     - 94
    * - OAI21
      - 4
      - 16
-     - 8
+     - 0
      - 47
    * - XOR2
-     - 8
+     - 0
      - 32
-     - 4
+     - 2
      - 94
    * - AO22
      - 1
@@ -1010,9 +1065,9 @@ ECO, fits in what the level holds:
      - 1
      - 47
    * - BUFx2 and BUFx4
-     - 22
+     - 18
      - 32
-     - 28
+     - 29
      - 94
    * - SDFH
      - 5
@@ -1020,42 +1075,192 @@ ECO, fits in what the level holds:
      - 2
      - 47
 
-The count of clusters comes from the reach, not from the list, and it leaves most kinds well
-above what the list needs. Note that a used spare flop gives only QN, like every scan flop of the
-kit, so a change that takes one either uses the inverted value or spends an inverter.
+The totals say little, because a change can only use the clusters within reach of its copies.
+What counts is the mapping below, which the spare check makes for every change.
 
-Reach and pitch
+Reach and delay
 ---------------
 
 A spare gate that lies d um from the net that it joins adds about 2d um of wire, out and back. At
 SS an LVT NAND2x1 driving an INVx1 takes 22 ps unloaded, 42 ps with 20 um of wire and 61 ps with
-40 um (the platform's wire RC, 0.17 fF/um), so each micron of detour costs about 1 ps. In the
-release 1.0 tile at SS, 96.7% of the 26,179 gate outputs in the units of the list have 100 ps of
-setup slack or more, and 1.1% have less than 60 ps (``flow/tile/unit_slack.tcl`` on the final
-database and its extraction). We therefore allow a change about 60 ps for one spare gate and its
-detour: about 20 ps for the gate and at most 44 um of wire. Every point of the tile's core and of
-the fabric's channels and edge strips must lie within 22 um of a cluster's centre, counted along x
-and y.
+40 um (the platform's wire RC, 0.17 fF/um), so each micron of detour costs about 1 ps. We budget a
+change as 20 ps for each of its gate levels plus 1 ps for each micron of its detour, and d is
+measured to the farthest cell of the cluster that the copy uses, since a copy may use any of its
+cells.
 
-The tile's clusters stand in the centres of the squares of a grid over the core, at most 20.4 um
-on a side (``TILE_SPARE_PITCH``). The 81.54 um core takes four squares of 20.39 um each way, so
-16 clusters, and the farthest point of a square is 20.4 um from its centre, which leaves 1.6 um
-for legalization. Each deque column holds the four clusters of one grid column, so a change to a
-per-core unit finds its four copies' spares under its own lanes.
+Every point of the tile's core and of the fabric's channels and edge strips must lie within 24 um
+of the farthest cell of some cluster, counted along x and y. The tile's clusters stand in the
+centres of the squares of a grid over the core, at most 20.4 um on a side (``TILE_SPARE_PITCH``).
+The 81.54 um core takes four squares of 20.39 um each way, so 16 clusters, and the farthest point
+of a square is 20.4 um from its centre. A fabric channel is 12 um wide, so its centre line is at
+most 6 um from any point of it, and clusters along that line at most 28.8 um apart
+(``FABRIC_SPARE_PITCH``) keep every point within 6 + 14.4 = 20.4 um of a site. Legalization
+spreads a cluster among the placed cells (the tile's 18 cells fill about 3 x 2.4 um), so its
+farthest cell lies up to 2.9 um from its centre on the tile (2.3 um on average) and up to 3.6 um on
+the fabric with the 13-cell clusters, and the check lets the centre drift up to 2 um from its
+site. These seldom add up at the worst point, and we set the reach at 24 um
+(``TILE_SPARE_REACH``, ``FABRIC_SPARE_REACH``), 3.6 um beyond the sites' 20.4 um. On the placed
+tile the worst point is 22.5 um from its nearest cluster's farthest cell and no cluster centre lies
+more than 0.7 um from its site. On the fabric placed with the 13-cell clusters the figures are
+22.7 um and 0.9 um. A lone gate at full reach therefore costs about 68 ps, and the buffer of a copy
+adds 20 ps more.
 
-A fabric channel is 12 um wide, so its centre line is at most 6 um from any point of it, and
-clusters along that line at most 28.8 um apart (``FABRIC_SPARE_PITCH``) keep every point within
-6 + 14.4 = 20.4 um. The five vertical channels (the two edge strips and the three channels
-between tile columns) run the core's height of 188.46 um and take seven clusters each, 26.9 um
-apart. The central channel is taken in four segments over the tile columns, 83.7 um long, with
-three clusters each, 27.9 um apart. That makes 47 clusters. Each arm of ring stops 1 to 3 and 5
-to 7 holds one cluster, and the cluster where its channel crosses the central channel stands at
-the arm's end. Stop 0's fence in the west strip holds one and has one more at each end, and the
-strip's other four serve the distributor, the decoder and the idle detector.
+The five vertical channels of the fabric (the two edge strips and the three channels between tile
+columns) run the core's height of 188.46 um and take seven clusters each, 26.9 um apart. The
+central channel is taken in four segments over the tile columns, 83.7 um long, with three clusters
+each, 27.9 um apart. That makes 47 clusters. Each arm of ring stops 1 to 3 and 5 to 7 holds one
+cluster, and the cluster where its channel crosses the central channel stands at the arm's end.
+Stop 0's fence in the west strip holds one and has one more at each end, and the strip's other
+four serve the distributor, the decoder and the idle detector. The north and south margins
+between the tile rows and the die edges hold only the core port buffers, whose nets run straight
+from a port to a tile pin, and get no clusters. A point in a margin halfway along a tile lies up to
+61 um from a cluster.
 
-The north and south margins between the tile rows and the die edges hold only the core port
-buffers, whose nets run straight from a port to a tile pin, and get no clusters. A point in a
-margin halfway along a tile lies up to 61 um from a cluster.
+Mapping the changes
+-------------------
+
+A copy of a change stands at the centre of its anchor cells: the registers that the change
+touches, or the whole block where the changed logic has no named register (the arbiter, the steal
+engine, the tile's configuration registers, the decoder and the idle detector). A cluster is
+within reach of the copy when the cluster's farthest cell is within 24 um of that point. Every
+copy is made from one cluster, because its gates join each other as well as the design, and a
+cluster may serve several copies of a change while its cells last. A spare is counted once across
+a change's copies. Each change is mapped on its own, as each would be its own ECO. The check also
+maps the whole list at once in the file's order, as a figure only.
+
+The slack that a change may spend is the worst setup slack at SS in mode ``func`` over the pins
+of its anchor cells (the D pins of the registers where the changed logic feeds them, the QN pins
+where it reads them, every signal pin of a block), on release 1.0.1's routed databases
+(``flow/common/change_slack.tcl``). The slack was read without spares, which cost the tile's
+worst path 8.6 ps at sign-off (``runs/wsf_tile/16-spares.rst``).
+
+.. list-table:: Listed changes on the spare databases
+   :header-rows: 1
+   :widths: 7 25 14 14 14 13 13
+
+   * - Id
+     - Clusters used (in reach)
+     - Farthest cell (um)
+     - Change (ps)
+     - Slack (ps)
+     - Margin (ps)
+     - Made
+   * - T1
+     - 8 9 10 11 (4 5 7 8 9 10 11)
+     - 12.6
+     - 105
+     - 27.0
+     - -78
+     - cells only
+   * - T2
+     - 6 8 9 11 (2 4 6 7 8 9 11)
+     - 16.6
+     - 93
+     - 182.2
+     - +89
+     - yes
+   * - T4
+     - 9 13 (9 12 13)
+     - 21.5
+     - 103
+     - 27.0
+     - -76
+     - cells only
+   * - T5
+     - 14 (14)
+     - 15.7
+     - 111
+     - 227.8
+     - +117
+     - yes
+   * - T6
+     - 14 (14 15)
+     - 13.4
+     - 67
+     - 87.0
+     - +20
+     - yes
+   * - T7
+     - 8 9 10 11 (4 5 6 8 9 10 11 13)
+     - 13.7
+     - 107
+     - 283.7
+     - +177
+     - yes
+   * - F1
+     - 4 8 12 15 18 22 26 31 (16 clusters)
+     - 18.0
+     - 96
+     - 106.3
+     - +10
+     - yes
+   * - F2
+     - 3 9 11 16 18 22 26 31 (15 clusters)
+     - 18.0
+     - 116
+     - 208.9
+     - +93
+     - yes
+   * - F3
+     - 37 (37)
+     - 5.9
+     - 52
+     - 438.4
+     - +386
+     - yes
+   * - F4
+     - none (10 38)
+     -
+     - 108 at 24 um
+     - 284.7
+     -
+     - no
+   * - F5
+     - none (3 4)
+     -
+     - 168 at 24 um
+     - 39.1
+     - -129
+     - no
+   * - F6
+     - none (39 40)
+     -
+     - 168 at 24 um
+     - 162.9
+     - -5
+     - no
+   * - F7
+     - 4 (3 4)
+     - 18.0
+     - 96
+     - 451.7
+     - +356
+     - yes
+
+The tile's figures come from its placement with the 18-cell clusters, the fabric's from the fabric
+placed with the 13-cell clusters (``runs/wsf_fabric/19-spares.rst``), which is the only placed
+fabric with spares. The run is ``runs/wsf_tile/17-spare-changes.rst``.
+
+Four changes cannot be made as they stand:
+
+- F4 needs eight copies at the distributor's 24 credit flops, which stand together in the central
+  channel west of junction 2. Two clusters lie within reach. With the 13-cell clusters they make
+  two copies, and with the 18-cell ones four, since each then holds two NOR2, three INV and two
+  buffers. Two more clusters at the credit logic make the other four, and one more is not enough.
+- T1 and T4 find their cells, but their logic lies on the tile's worst path, from a deque's flags
+  through the steal engine's choice and the arbiters to the ring port, with 27 ps of slack. Their
+  gates alone take 60 to 80 ps, so neither can be made in metal without first winning that slack
+  back on the path. They stay on the list, because they are the fixes most likely to be asked for.
+- F5's decoder has 39 ps at its worst pin, which is far less than its six gate levels take. The
+  figure is the decoder's worst path, which the new bit's own path may not share, so F5 is to be
+  timed on its own path before it is relied on.
+
+F5 and F6 fail the mapping only on the 13-cell fabric, whose clusters hold one INV and two NAND2
+where a copy needs two INV (F5) and three NAND2 (F6). The 18-cell clusters hold both, and the
+check will confirm it once the fabric is placed with them. F6 at full reach is 5 ps short and needs
+its cluster within about 21 um. On the tile, the whole list made at once runs short at T7, the
+last change mapped, because T1, T2 and T4 have taken the deque columns' AOI21 and inverters
+before it (5 of 6 made). On the 13-cell fabric the whole list makes F1, F2 and F3 of the seven.
 
 Placement, clock and scan
 -------------------------
@@ -1092,12 +1297,24 @@ Note that odb refuses to disconnect a pin of a dont_touch instance (ODB-0370) or
 dont_touch net (ODB-0372), so an ECO that takes a spare clears dont_touch on the spare and on its
 tie net first.
 
+With its clusters the tile's utilization at floorplan is 60.2%: 31.7 um\ :sup:`2` of spares
+beside 3,973 um\ :sup:`2` of scan cells and monitor in the 6,649 um\ :sup:`2` core (the
+floorplan stage's ``TILE-22``), or 60.7% with the taps, as the floorplan check counts it. The
+outline was sized at 58% and is fixed by the die area goal, so the band that applies is the
+floorplan check's, under the global placer's density of 70%. The two points round 58% inside which
+the ring change's 59.8% was accepted (``runs/wsf_tile/12-ring-change.rst``) no longer hold, since
+the spares take the figure 0.4 points further.
+
 The spare check (``make check-spares``) holds both levels to this section: every cluster complete
-and named in order, held within 5 um of its site, its inputs on its own tie, its gate
-outputs open, its flop clocked from ``clk``, on ``scan_en`` and stitched, and every point of the
-covered area within 22 um of a cluster. The tile's floorplan check holds the placed tile to the
-same in the landing checks, and counts the spares' planned area into the utilization at
-floorplan.
+and named in order, its centre within 2 um of its site, every cell held and on the supplies, its
+inputs on its own tie, its gate outputs open, its flop clocked from ``clk``, on ``scan_en`` and
+stitched, every point of the covered area within 24 um of a cluster's farthest cell, and every
+listed change of the level mapped onto the clusters within reach of its copies. It fails where a
+change cannot be made and prints each change's clusters, farthest cell and estimated delay.
+``make check-spares SPARE_CHANGES=tests/cases/spare_changes_planted.txt`` runs it on a planted
+list whose copies need two spare flops each, which no cluster holds, and must fail at both levels.
+The tile's floorplan check holds the placed tile to the same, the mapping apart, in the landing
+checks, and counts the spares' planned area into the utilization at floorplan.
 
 
 Power grid and IR
