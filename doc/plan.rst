@@ -1004,9 +1004,9 @@ changed signal, which takes over the loads of the name without it.
      - 1
      - 3
 
-Two entries of the earlier list are gone. The thieves' change (the probe condition counting the
-kept slot) changes no decision, because a probe already waits for an empty kept slot, so it was
-dropped. The buffering of a lengthened net is no longer a change of its own but the last gate of
+Two entries of the earlier list are gone. T3, the thieves' probe condition counting the kept slot,
+changes no decision, because a probe already waits for an empty kept slot, so it was dropped. T8
+and F8, the buffering of a lengthened net, are no longer changes of their own but the last gate of
 every copy.
 
 A cluster holds, of each kind, the most that one copy of any change needs: three NAND2 (F6), two
