@@ -98,4 +98,4 @@ tile-final-12,wsf_tile,final,3.0,0,14.7,0,0 (ECO 6 cells; 8 iterations from the 
 fabric-place-6,wsf_fabric,place,-6.5,-6.5,29.2,,,74839,0e3d27f on the tile of 0e3d27f (spare cells: 47 clusters; 4 threads)
 fabric-cts-7,wsf_fabric,cts,-12.0,-12.0,5.0,,,74839,0e3d27f on the tile of 0e3d27f (spare cells; 1760 hold cells)
 fabric-groute-13,wsf_fabric,groute,-5.3,-16.8,20.0,0,,74839,0e3d27f on the tile of 0e3d27f (spare cells; 1760+76 hold cells)
-tile-place-11,wsf_tile,place,24.9,0,15.8,,,7006,f9607b5 (spare cells: 16 clusters of 18 cells; 2 threads)
+tile-place-11,wsf_tile,place,24.9,0,15.8,,,7006,f7b24db (spare cells: 16 clusters of 18 cells; 2 threads)

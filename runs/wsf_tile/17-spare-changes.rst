@@ -12,7 +12,7 @@ could read, and the setup slack that each change may spend.
 Tile placement
 --------------
 
-``make tile-place TILE_THREADS=2 TILE_NUM_THREADS=2`` from synthesis, at commit f9607b5 (the flow
+``make tile-place TILE_THREADS=2 TILE_NUM_THREADS=2`` from synthesis, at commit f7b24db (the flow
 of 395b1d1 with the spare reach at 24 um, which no stage before the checks reads). Synthesis took
 17 s and placement 45 s.
 
