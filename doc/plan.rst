@@ -836,7 +836,7 @@ tie net for its new signal, and an output is joined to its new load.
 
 The tile's 16 clusters take 31.7 um\ :sup:`2`, 0.81% of the scan cell area at floorplan and
 0.78% of the placed tile's cell area (tile placement of the 18-cell clusters,
-``runs/wsf_tile/17-spare-changes.rst``). The fabric's 47 take 93.2 um\ :sup:`2`, about 3.3% of
+``runs/wsf_tile/18-spare-changes.rst``). The fabric's 47 take 93.2 um\ :sup:`2`, about 3.3% of
 the top's own cell area. That share is an estimate from the fabric placed with the earlier
 13-cell clusters, where 75.4 um\ :sup:`2` were 2.67% (``runs/wsf_fabric/19-spares.rst``), since
 the fabric has not been placed with the new ones.
@@ -1239,7 +1239,7 @@ worst path 8.6 ps at sign-off (``runs/wsf_tile/16-spares.rst``).
 
 The tile's figures come from its placement with the 18-cell clusters, the fabric's from the fabric
 placed with the 13-cell clusters (``runs/wsf_fabric/19-spares.rst``), which is the only placed
-fabric with spares. The run is ``runs/wsf_tile/17-spare-changes.rst``.
+fabric with spares. The run is ``runs/wsf_tile/18-spare-changes.rst``.
 
 Four changes cannot be made as they stand:
 
