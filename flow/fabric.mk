@@ -70,7 +70,7 @@ $(eval $(call fabric_key,synth,$(FABRIC_RTL) $(FABRIC_FLOW)/config.mk flow/const
 $(eval $(call fabric_key,tile_lef,$(FABRIC_TILE_SOURCE) $(FABRIC_FLOW)/tile_abstract.tcl,$(FABRIC_TILE_SOURCE)))
 $(eval $(call fabric_key,floorplan,$(FABRIC_BUILD)/synth.v $(FABRIC_BUILD)/wsf_tile.lef $(FABRIC_FLOW)/floorplan.tcl $(FABRIC_FLOW)/scan_swap.tcl $(FABRIC_COMMON),$(FABRIC_THREADS)))
 $(eval $(call fabric_key,pdn,$(FABRIC_BUILD)/floorplan.odb $(FABRIC_FLOW)/pdn.tcl $(FABRIC_FLOW)/rail_vias.tcl $(FABRIC_FLOW)/bumps.tcl $(FABRIC_COMMON),$(FABRIC_THREADS)))
-$(eval $(call fabric_key,place,$(FABRIC_BUILD)/pdn.odb $(FABRIC_FLOW)/place.tcl $(FABRIC_FLOW)/ring_pins.tcl $(FABRIC_FLOW)/ring_links.tcl $(FABRIC_FLOW)/ring_report.tcl $(FABRIC_FLOW)/clock_tree.tcl $(FABRIC_FLOW)/scan_stitch.tcl flow/common/spares.tcl $(FABRIC_COMMON),$(FABRIC_THREADS) $(FABRIC_SPARES)))
+$(eval $(call fabric_key,place,$(FABRIC_BUILD)/pdn.odb $(FABRIC_FLOW)/place.tcl $(FABRIC_FLOW)/ring_pins.tcl $(FABRIC_FLOW)/ring_links.tcl $(FABRIC_FLOW)/ring_report.tcl $(FABRIC_FLOW)/clock_tree.tcl $(FABRIC_FLOW)/scan_stitch.tcl $(FABRIC_FLOW)/channels.tcl flow/common/spares.tcl $(FABRIC_COMMON),$(FABRIC_THREADS) $(FABRIC_SPARES)))
 $(eval $(call fabric_key,cts,$(FABRIC_BUILD)/placed.odb $(FABRIC_FLOW)/cts.tcl $(FABRIC_FLOW)/clock_channels.tcl $(FABRIC_FLOW)/channels.tcl $(FABRIC_FLOW)/clock_figures.tcl $(FABRIC_FLOW)/ring_report.tcl $(FABRIC_COMMON),$(FABRIC_THREADS)))
 $(eval $(call fabric_key,groute,$(FABRIC_BUILD)/cts.odb $(FABRIC_FLOW)/groute.tcl $(FABRIC_FLOW)/clock_figures.tcl $(FABRIC_FLOW)/ring_report.tcl $(FABRIC_COMMON),$(FABRIC_THREADS)))
 $(eval $(call fabric_key,route,$(FABRIC_BUILD)/global_routed.odb $(FABRIC_FLOW)/route.tcl $(FABRIC_COMMON),$(FABRIC_THREADS)))

@@ -14,6 +14,26 @@ proc spare_verify {block sites cells vt covered reach} {
   set expected_masters {}
   foreach name $cells { dict set expected_masters [spare_kind ${name}_ASAP7_75t_$vt] ${name}_ASAP7_75t_$vt }
 
+  # Clusters beyond the plan's sites
+  # A level may add clusters numbered after its sites (the fabric's at the distributor). Each is
+  # held to the same rules, with its own centre for its site.
+  set planned [llength $sites]
+  for {set index $planned} {[$block findInst spare_tielo_$index] ne "NULL"} {incr index} {
+    set names [list spare_tielo_$index]
+    dict for {kind count} $per_site {
+      for {set copy 0} {$copy < $count} {incr copy} { lappend names spare_${kind}_[expr {$index * $count + $copy}] }
+    }
+    set points {}
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      set box [$inst getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    lappend sites [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
+      [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
+  }
+
   # Clusters, site by site
   set centres {}
   set worst_offset 0
@@ -135,7 +155,7 @@ proc spare_verify {block sites cells vt covered reach} {
     set cell_area [expr {$cell_area + $size}]
     if {[string match spare_* [$inst getName]]} { set spare_area [expr {$spare_area + $size}] }
   }
-  set spare_figures [list sites [llength $sites] cells [llength [spare_instances $block]] area $spare_area \
+  set spare_figures [list sites [llength $sites] added [expr {[llength $sites] - $planned}] cells [llength [spare_instances $block]] area $spare_area \
     share [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}] reach [expr {$worst / double($dbu)}] \
     offset [expr {$worst_offset / double($dbu)}]]
   return $problems

@@ -25,8 +25,14 @@ foreach junction {1 2 3} {
     dict set flop_taps $junction [tap_at clk_flops_$junction]
     if {[$block findInst clk_strip_$junction] ne "NULL"} { dict set strip_taps $junction [tap_at clk_strip_$junction] }
 }
+set spare_sinks {}
 set sinks [lmap iterm [[lindex [dict get $flop_taps 2] 0] getITerms] {
     if {[$iterm getIoType] ne "INPUT" || [string match clk_* [[$iterm getInst] getName]]} continue
+    if {[string match spare_* [[$iterm getInst] getName]]} {
+        $iterm disconnect
+        lappend spare_sinks $iterm
+        continue
+    }
     set iterm
 }]
 set by_channel {}
@@ -177,6 +183,39 @@ clock_tree_synthesis -clk_nets $tap_nets -root_buf BUFx12f_ASAP7_75t_L \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -distance_between_buffers 50
 puts "clock: [hold_in_regions [clock_buffers]] of the tree builder's buffers held in the regions of their channels"
 set_propagated_clock [all_clocks]
+
+# Spare flops
+# A spare flop carries no function until an ECO takes it, so it stays out of the clusters and the
+# trims and hangs on the output of the nearest tap, however far that is. Split with the others, a
+# spare far from the top's flops became a cluster of one with its own tap, feed and trims. The
+# distance is along the channels: between two vertical channels the wire runs through the central
+# channel. The spares are off the clock while the tree builder runs, since its net repair buffers
+# every long clock net and left on junction 2's flop tap they got four buffers there, which drove
+# nothing once the spares moved.
+proc channel_distance {x0 y0 x1 y1} {
+    if {[same_channel $::channels $x0 $y0 $x1 $y1]} { return [expr {abs($x1 - $x0) + abs($y1 - $y0)}] }
+    return [expr {abs($x1 - $x0) + abs($y0 - $::central_y) + abs($y1 - $::central_y)}]
+}
+set spare_gaps {}
+foreach iterm $spare_sinks {
+    lassign [$iterm getAvgXY] found x y
+    set nearest ""
+    foreach entry $taps {
+        lassign [[[$block findInst [lindex $entry 1]] findITerm Y] getAvgXY] found tap_x tap_y
+        set distance [channel_distance $x $y $tap_x $tap_y]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest [lindex $entry 1]
+            set nearest_distance $distance
+        }
+    }
+    $iterm disconnect
+    $iterm connect [[[$block findInst $nearest] findITerm Y] getNet]
+    lappend spare_gaps [expr {$nearest_distance / double($dbu)}]
+}
+if {[llength $spare_sinks]} {
+    puts [format "clock: %d spare flops on their nearest taps, %.1f to %.1f um away" [llength $spare_sinks] \
+        [tcl::mathfunc::min {*}$spare_gaps] [tcl::mathfunc::max {*}$spare_gaps]]
+}
 estimate_parasitics -placement
 
 # Trim of each tap
@@ -189,10 +228,18 @@ estimate_parasitics -placement
 # the parasitics of the nets on its pins, the feed shared with other taps among them, so every
 # trial is estimated again: without that, the taps of junction 1 were trimmed on a feed without
 # its wire and came out 12 to 15 ps late.
+#
+# The targets are set early by what global route will add. Its estimate reads every clock stage
+# 1 to 2 ps slower at SS than the placement estimate, because it joins each pin to its route through
+# a stub and the vias from M1 up to M4 or M5, and the top's flops sit more stages from the clock
+# port than the tile pins. On the planned tree without spares (fabric record 17) the top's flops
+# moved 5.1 ps at SS and 4.0 ps at FF later against the tiles' registers.
+set groute_offsets {ss 5.1 ff 4.0}
 set targets [dict create]
 foreach corner {ss ff} {
-    dict set targets $corner [expr {[mean [tile_pin_arrivals $corner]] + [tile_insertion $corner]}]
+    dict set targets $corner [expr {[mean [tile_pin_arrivals $corner]] + [tile_insertion $corner] - [dict get $groute_offsets $corner]}]
 }
+puts [format "clock: tap targets %.1f ps at SS and %.1f ps at FF" [dict get $targets ss] [dict get $targets ff]]
 proc tap_misses {name offsets} {
     sta::worst_slack_cmd max
     return [lmap corner {ss ff} offset $offsets {
@@ -211,10 +258,9 @@ foreach pin [top_clock_pins] {
     if {[dict exists $tap_of $iterm]} { dict lappend tap_pins [dict get $tap_of $iterm] $pin }
 }
 
-# Late taps
-# A tap whose flops are late at SS before any trim takes its feed from one stage earlier in its
-# junction's chain, while there is one. Behind the whole chain of junction 1, the central channel's
-# cluster (526 flops, the largest tree) came out 14 ps late, which no trim can take back.
+# Chains
+# A trim only adds delay, so every cluster of a junction's chain must be early before it. While the
+# latest of them is late at either corner, the chain loses its last stage.
 proc chain_start {inst} {
     while 1 {
         set driver [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
@@ -223,22 +269,58 @@ proc chain_start {inst} {
         set inst $driver
     }
 }
-foreach entry $taps {
-    set name [lindex $entry 1]
-    set pins [dict get $tap_pins $name]
+proc tap_lateness {name} {
+    sta::worst_slack_cmd max
+    set pins [dict get $::tap_pins $name]
+    return [tcl::mathfunc::max {*}[lmap corner {ss ff} {
+        expr {[mean [lmap pin $pins { pin_arrival $pin $corner }]] - [dict get $::targets $corner]}
+    }]]
+}
+foreach junction {1 2 3} {
+    set chain_taps {}
+    foreach entry $taps {
+        set start [chain_start [$block findInst [lindex $entry 1]]]
+        if {[llength $start] && [[lindex $start 1] getName] eq "clk_flops_$junction"} { lappend chain_taps [lindex $entry 1] }
+    }
+    if {![llength $chain_taps]} continue
+    set flops [$block findInst clk_flops_$junction]
     while 1 {
-        sta::worst_slack_cmd max
-        set miss [expr {[dict get $targets ss] - [mean [lmap pin $pins { pin_arrival $pin ss }]]}]
-        set start [chain_start [$block findInst $name]]
-        if {$miss >= 0 || ![llength $start]} break
-        lassign $start first driver
-        if {![string match clk_delay_* [[[[[$driver findITerm A] getNet] getFirstOutput] getInst] getName]]} break
-        [$first findITerm A] disconnect
-        [$first findITerm A] connect [[$driver findITerm A] getNet]
+        set lateness [lmap name $chain_taps { list [tap_lateness $name] $name }]
+        lassign [lindex [lsort -real -decreasing -index 0 $lateness] 0] late latest
+        set last [[[[$flops findITerm A] getNet] getFirstOutput] getInst]
+        set stages [llength [lmap inst [$block getInsts] { if {![string match clk_delay_${junction}_* [$inst getName]]} continue; set inst }]]
+        puts [format "clock: junction %d, %d chain stages, latest tap %s %.1f ps %s" $junction $stages $latest [expr {abs($late)}] \
+            [expr {$late > 0 ? "late" : "early"}]]
+        if {$late <= 0 || ![string match clk_delay_* [$last getName]]} break
+        set input_net [[$last findITerm A] getNet]
+        set output_net [[$last findITerm Y] getNet]
+        [$flops findITerm A] disconnect
+        odb::dbInst_destroy $last
+        odb::dbNet_destroy $output_net
+        [$flops findITerm A] connect $input_net
         estimate_parasitics -placement
-        puts [format "clock: %s %.1f ps late at SS, fed from ahead of %s" $name [expr {-$miss}] [$driver getName]]
     }
 }
+
+# Clock buffers left driving nothing
+set removed {}
+while 1 {
+    set idle [lmap inst [clock_buffers] {
+        if {[$inst findITerm Y] eq "NULL"} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} continue
+        set inst
+    }]
+    if {![llength $idle]} break
+    foreach inst $idle {
+        set net [[$inst findITerm Y] getNet]
+        lappend removed [$inst getName]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    }
+}
+puts "clock: [llength $removed] clock buffers driving nothing removed [join $removed]"
+estimate_parasitics -placement
 
 set trim_cells {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx4_ASAP7_75t_R}
 set tap_cells {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}

@@ -50,10 +50,11 @@ proc tile_insertion {corner} {
     return [expr {[mean $values] * $scale}]
 }
 
-# Clock pins of the top's own flops
-proc top_clock_pins {} {
+# Clock pins of the top's own flops, or of its spare flops
+proc top_clock_pins {{spares 0}} {
     return [lmap pin [sta::all_registers -clock_pins] {
-        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]] != $spares} continue
         set pin
     }]
 }
@@ -64,7 +65,9 @@ proc pin_arrival {pin corner} {
 }
 
 # Registers on port paths
-# Sign-off holds their clock arrivals within 5% of the period of their mean.
+# Sign-off holds their clock arrivals within 5% of the period of their mean. The spare flops that
+# head the scan chains reach scan_in alone, which shift mode times at 100 MHz, and their clock
+# comes straight off a tap, so they stay out of the figure.
 proc port_registers {} {
     set inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
     set pins {}
@@ -77,7 +80,7 @@ proc port_registers {} {
     set registers {}
     foreach pin $pins {
         if {[catch { get_cells -of_objects $pin } cell] || ![llength $cell]} continue
-        if {[get_property $cell ref_name] eq "wsf_tile"} continue
+        if {[get_property $cell ref_name] eq "wsf_tile" || [string match spare_* [get_full_name $cell]]} continue
         dict set registers [get_full_name $cell] [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
     }
     return $registers
@@ -96,6 +99,11 @@ proc report_clock_figures {title} {
             $title $corner [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] [spread $pins] [mean $pins] $tile_registers]
         puts [format "clock %s, %s: top flops %.1f to %.1f ps, mean %.1f (%+.1f against the tile registers)" \
             $title $corner [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops] [mean $flops] [expr {[mean $flops] - $tile_registers}]]
+        set spares [lmap pin [top_clock_pins 1] { pin_arrival $pin $corner }]
+        if {[llength $spares]} {
+            puts [format "clock %s, %s: spare flops %.1f to %.1f ps, mean %.1f" \
+                $title $corner [tcl::mathfunc::min {*}$spares] [tcl::mathfunc::max {*}$spares] [mean $spares]]
+        }
         set arrivals {}
         dict for {name pin} $registers {
             if {![llength $pin]} continue

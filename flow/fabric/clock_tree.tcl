@@ -94,13 +94,15 @@ foreach side {west east} junction {1 3} columns {{{u_tile0 u_tile7} {u_tile1 u_t
 # Flop taps
 # The top's flops must be clocked a tile insertion (202.6 ps at SS) after the tile pins, so each
 # junction feeds a delay chain that ends in the flop tap of its side. Junction 2 is an arm ahead
-# of the others and gets three more stages. The chains are LVT, whose delay falls from SS to FF
+# of the others and gets three more stages. The chains are sized to leave every cluster a little
+# early, since a trim can only add delay, and the tree stage shortens a chain whose latest cluster
+# is still late. The chains are LVT, whose delay falls from SS to FF
 # nearer the tile's own tree than RVT's. The strips lie an arm beyond junctions 1 and 3, whose
 # strip taps feed them ahead of the chain, so the run to the strip stands in for the chain's
 # delay. The top's flops hang on junction 2's flop tap during placement, and the tree stage gives
 # them to the channel taps.
 set flop_taps {}
-foreach junction {1 2 3} delays {5 8 5} {
+foreach junction {1 2 3} delays {4 7 4} {
     set inst [$block findInst clk_junction_$junction]
     lassign [[$inst findITerm Y] getAvgXY] found x y
     set x [expr {$x / double($dbu)}]

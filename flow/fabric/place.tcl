@@ -76,8 +76,9 @@ global_placement -density 0.55 -pad_left 1 -pad_right 1
 
 # Spare cells
 # Clusters along the centre line of every channel and edge strip, added after global placement so
-# that they take no part in it. Their flops hang on the top's own clock tap and are stitched into
-# chains 32 and 33 with the top's other flops.
+# that they take no part in it, and two more at the distributor's credit counters, numbered after
+# them. Their flops hang on junction 2's flop tap with the top's other flops until the tree stage,
+# and head scan chains 32 and 33.
 source flow/common/spares.tcl
 set dbu [$block getDbUnitsPerMicron]
 set spare_sites {}
@@ -88,8 +89,37 @@ set scan_flop ""
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} { set scan_flop $inst; break }
 }
-set spares [spare_clusters $spare_sites $env(FABRIC_SPARE_CELLS) $env(FABRIC_SPARE_VT) \
-    [[[$block findInst clk_top] findITerm Y] getNet] [[$scan_flop findITerm SE] getNet]]
+set spare_clock [[[$block findInst clk_flops_2] findITerm Y] getNet]
+set spare_scan_enable [[$scan_flop findITerm SE] getNet]
+set spares [spare_clusters $spare_sites $env(FABRIC_SPARE_CELLS) $env(FABRIC_SPARE_VT) $spare_clock $spare_scan_enable]
+
+# Distributor clusters
+# A credit-counter change takes eight NAND2 and eight NOR2 within reach of the 24 credit flops,
+# which stand together in the central channel, more than the channel clusters near them hold. Two
+# clusters go 3 um either side of the flops' centre as global placement left them.
+set credit_flops [lmap inst [$block getInsts] {
+    if {![regexp {^u_distributor/tile_port\\?\[[0-9]+\\?\]\.credit\\?\[[0-9]+\\?\]} [$inst getName]]} continue
+    set inst
+}]
+if {[llength $credit_flops] != 24} { error "found [llength $credit_flops] credit flops in u_distributor, want 24" }
+set credit_x 0
+set credit_y 0
+foreach inst $credit_flops {
+    lassign [[$inst findITerm CLK] getAvgXY] found x y
+    incr credit_x $x
+    incr credit_y $y
+}
+set credit_x [expr {$credit_x / [llength $credit_flops]}]
+set credit_y [expr {$credit_y / [llength $credit_flops]}]
+set distributor_sites {}
+foreach side {-1 1} {
+    set site [list [expr {$credit_x + $side * 3 * $dbu}] $credit_y]
+    lappend distributor_sites $site
+    lappend spares {*}[spare_cluster {*}$site $env(FABRIC_SPARE_CELLS) $env(FABRIC_SPARE_VT) $spare_clock $spare_scan_enable]
+}
+puts [format "spares: credit flops centred at (%.1f, %.1f), %d distributor clusters" \
+    [expr {$credit_x / double($dbu)}] [expr {$credit_y / double($dbu)}] [llength $distributor_sites]]
+set spare_sites [concat $spare_sites $distributor_sites]
 set spare_area [spare_cluster_area [ord::get_db] $env(FABRIC_SPARE_CELLS) $env(FABRIC_SPARE_VT)]
 puts [format "spares: %d clusters at most %.1f um apart along the channels, %d cells, %.1f um2" \
     [llength $spare_sites] $env(FABRIC_SPARE_PITCH) [llength $spares] [expr {[llength $spare_sites] * $spare_area}]]

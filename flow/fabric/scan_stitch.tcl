@@ -70,9 +70,13 @@ set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
 # They stand far from the top's other flops. Stitched among them by location, one followed the ring
 # register that launches the ring_out_taken path into u_tile7, and the 41 um hop to its SI cost that
 # path 64 ps at placement. At the head of a chain a hop loads only the scan_in buffer or another
-# spare. The lower half of them by y heads chain 32 and the upper half chain 33, each running east
-# through every other spare in x order and back west through the rest, so that the last hop ends
-# by the west edge, where the functional part of the chain begins.
+# spare. Spares south of the central channel head chain 32 and those north of it chain 33, each
+# running east through every other spare in x order and back west through the rest, so that the
+# last hop ends by the west edge, where the functional part of the chain begins.
+# The sites on the central channel's centre line lie in neither half. Those west of the middle
+# vertical channel go to chain 32, and the rest, from the one where that channel crosses the
+# central channel (junction 2) eastward, to chain 33. A flop is placed by its cluster's site,
+# since legalization may still move it across the die's centre.
 proc spare_order {spares} {
     set keyed [lmap spare $spares { list [lindex [centre $spare] 0] $spare }]
     set sorted [lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 1 }]
@@ -84,9 +88,33 @@ proc spare_order {spares} {
     }
     return [concat $out [lreverse $back]]
 }
-set spares [lmap entry [lsort -integer -index 0 [lmap spare $spares { list [lindex [centre $spare] 1] $spare }]] { lindex $entry 1 }]
-set lower_spares [lrange $spares 0 [expr {[llength $spares] / 2 - 1}]]
-set upper_spares [lrange $spares [expr {[llength $spares] / 2}] end]
+source $env(FABRIC_FLOW)/channels.tcl
+set scan_channels [fabric_channels]
+lassign [dict get $scan_channels central] - central_bottom - central_top
+set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set middle_west $middle_x
+dict for {name box} $scan_channels {
+    if {[string match channel_*_south $name] && [lindex $box 0] <= $middle_x && [lindex $box 2] >= $middle_x} {
+        set middle_west [lindex $box 0]
+    }
+}
+set flops_per_cluster [llength [lsearch -all $env(FABRIC_SPARE_CELLS) SDFH*]]
+set lower_spares {}
+set upper_spares {}
+set centre_line {32 0 33 0}
+foreach spare $spares {
+    regexp {_([0-9]+)$} [$spare getName] -> number
+    lassign [lindex $spare_sites [expr {$number / $flops_per_cluster}]] site_x site_y
+    if {$site_y >= $central_bottom && $site_y <= $central_top} {
+        set chain [expr {$site_x < $middle_west ? 32 : 33}]
+        dict incr centre_line $chain
+    } else {
+        set chain [expr {$site_y < $central_bottom ? 32 : 33}]
+    }
+    if {$chain == 32} { lappend lower_spares $spare } else { lappend upper_spares $spare }
+}
+puts "scan: spare flops [llength $lower_spares] on chain 32 and [llength $upper_spares] on chain 33,\
+ of them on the central channel's centre line [dict get $centre_line 32] and [dict get $centre_line 33]"
 
 foreach chain {32 33} part [list [lrange $flops 0 [expr {$count / 2 - 1}]] [lrange $flops [expr {$count / 2}] end]] \
     head [list [spare_order $lower_spares] [spare_order $upper_spares]] {
