@@ -229,11 +229,12 @@ estimate_parasitics -placement
 # trial is estimated again: without that, the taps of junction 1 were trimmed on a feed without
 # its wire and came out 12 to 15 ps late.
 #
-# The targets are set early by what global route will add. Its estimate reads every clock stage
-# 1 to 2 ps slower at SS than the placement estimate, because it joins each pin to its route through
-# a stub and the vias from M1 up to M4 or M5, and the top's flops sit more stages from the clock
-# port than the tile pins. On the planned tree without spares (fabric record 17) the top's flops
-# moved 5.1 ps at SS and 4.0 ps at FF later against the tiles' registers.
+# The targets are set early by what global route will add. At about the same capacitance its
+# estimate gives each clock wire 0.5 to 3 ps more delay than the placement estimate, through the
+# vias from the pins up to M4 or M5 that the latter leaves out, and the slower edge adds up to 2 ps
+# to the next buffer. The top's flops sit 25 to 31 stages from the clock port and the tile pins
+# 18, so on the planned tree without spares the flops moved 5.1 ps at SS and 4.0 ps at FF later
+# against the tiles' registers.
 set groute_offsets {ss 5.1 ff 4.0}
 set targets [dict create]
 foreach corner {ss ff} {

@@ -50,6 +50,37 @@ foreach tap {clk_tap_west_1 clk_tap_central_0 clk_tap_channel_2_south_0 clk_tap_
 }
 set paths [lmap sink $sinks { clock_path $sink }]
 
+# The top's flops below each channel tap, through the tree builder's buffers
+proc flops_below {inst} {
+    set found {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set load [$iterm getInst]
+        if {[dict exists $::sta_pins $iterm]} {
+            lappend found [dict get $::sta_pins $iterm]
+        } elseif {[string match clkbuf_* [$load getName]]} {
+            lappend found {*}[flops_below $load]
+        }
+    }
+    return $found
+}
+set tap_flops {}
+foreach inst [$block getInsts] {
+    if {![regexp {^clk_tap_[a-z0-9_]+_[0-9]+$} [$inst getName]] || [regexp {_(repeater|trim)_[0-9]+$} [$inst getName]]} continue
+    dict set tap_flops [$inst getName] [flops_below $inst]
+}
+set tap_flops [dict create {*}[lsort -stride 2 -dictionary $tap_flops]]
+
+proc tap_means {} {
+    sta::worst_slack_cmd max
+    set means {}
+    dict set means "tile pins" [lmap corner {ss ff} { mean [tile_pin_arrivals $corner] }]
+    dict for {name pins} $::tap_flops {
+        dict set means "$name ([llength $pins])" [lmap corner {ss ff} { mean [lmap pin $pins { pin_arrival $pin $corner }] }]
+    }
+    return $means
+}
+
 proc read_arrivals {} {
     sta::worst_slack_cmd max
     set arrivals {}
@@ -63,6 +94,7 @@ proc read_arrivals {} {
 
 estimate_parasitics -placement
 set placement [read_arrivals]
+set placement_means [tap_means]
 set nets {clk_trunk_2_net clk_junction_1_net clk_flops_1_net}
 foreach net $nets { report_net -digits 2 $net }
 
@@ -70,6 +102,7 @@ set_routing_layers -signal M2-M7 -clock M4-M5
 global_route -congestion_iterations 50
 estimate_parasitics -global_routing
 set routed [read_arrivals]
+set routed_means [tap_means]
 foreach net $nets { report_net -digits 2 $net }
 
 foreach path $paths {
@@ -87,4 +120,12 @@ foreach path $paths {
         }
         puts $line
     }
+}
+
+puts "mean arrivals: placement estimate and global route, SS and FF, and their differences"
+dict for {name values} $placement_means {
+    lassign $values place_ss place_ff
+    lassign [dict get $routed_means $name] route_ss route_ff
+    puts [format "  %-40s %7.1f %7.1f %+5.1f   %7.1f %7.1f %+5.1f" $name $place_ss $route_ss [expr {$route_ss - $place_ss}] \
+        $place_ff $route_ff [expr {$route_ff - $place_ff}]]
 }
