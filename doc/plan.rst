@@ -549,7 +549,7 @@ so each tile pin is fed from the column tap beside it in the central channel. Th
 must be clocked a tile insertion after the tile pins (202.6 ps at SS, 121.3 ps at FF), and we
 build that delay where the flops' clock leaves the tile tree. Each junction drives a chain of LVT
 ``BUFx4`` stages that ends in the flop tap of its side (``BUFx12f``, LVT). Junction 2 is one arm
-(88 ps at SS) ahead of junctions 1 and 3, so its chain has eight stages where theirs have five.
+(88 ps at SS) ahead of junctions 1 and 3, so its chain has seven stages where theirs have four.
 The strips lie an arm beyond junctions 1 and 3, so their feeds leave a strip tap on the junction
 ahead of the chain, and the run out to the strip stands in for the chain's delay. Junctions 1
 and 3 each carry two column buffers, a strip tap and a chain, and junction 2 carries the two arms
@@ -566,11 +566,24 @@ own, from LVT ``BUFx4``, ``BUFx8`` and ``BUFx12f``, so each tree lies inside its
 every buffer stands in the channel of its loads. Clock buffers that stand in a stop's region or
 in a status region join that region's group, because the detailed placer keeps other cells out.
 
-Last, each tap is trimmed. A tap whose flops are late at SS before the trim first takes its feed
-from an earlier stage of its junction's chain. Buffers then go on its input one at a time, each of the size and Vt that
-leaves the larger of its two misses against the tiles' registers (at SS and at FF) smallest, and
-the tap itself then takes the size and Vt that leave it smallest. LVT is used on the flop side
-because the top's cells speed up more from SS to FF than the tile's tree does. The tile's tree
+The spare flops of section Spare cells are left out of the split and the trims. They carry no
+function until an ECO takes one into use, and split with the others, a spare far from the top's
+flops became a cluster of one with its own tap, feed and trims. Each spare flop hangs instead on
+the output of the nearest tap, measured along the channels, however far that is (up to 85 um).
+The spares are taken off the clock while the tree builder runs, because its net repair buffers
+every long clock net and would otherwise put buffers on their wires. A spare flop is therefore
+clocked straight from its tap, 40 to 100 ps ahead of the top's flops at SS (75 ps on average,
+and 41 ps at FF, in the run of the planned clock with spare cells), and an ECO that takes one
+must time the paths through it with that clock.
+
+Last, each tap is trimmed. A trim can only add delay, so every cluster fed from a junction's
+chain must be early at both corners before it. While the latest of them is late, the chain loses
+its last stage, and a clock buffer that is left driving nothing is then removed. Buffers then go
+on each tap's input one at a time, each of the size and Vt that leaves the larger of its two
+misses against the target (at SS and at FF) smallest, and the tap itself then takes the size and
+Vt that leave it smallest. The target is the tiles' registers less the offset that global route
+will add (below). LVT is used on the flop side because the top's cells speed up more from SS to
+FF than the tile's tree does. The tile's tree
 reaches its registers at FF in 0.60 of its SS time, an unloaded RVT buffer in 0.45 to 0.49 and an
 LVT buffer in 0.50 to 0.55. A flop path of about 270 ps at SS beyond the junction, timed at SS
 alone, therefore ends about 9 ps early at FF, and the trim shares that out between the two corners.
@@ -604,24 +617,61 @@ release's placed database in a trial session (M4 and M5 estimate).
    * - tiles' registers, the target of the top's flops
      - 558
      - tile pins plus 202.6 (at FF 204 + 121.3 = 325)
-   * - a vertical channel's flops before the trim
+   * - flops of junction 1's and 3's chains before the trim
      - about 540
-     - junction, five chain stages of 29, the flop tap (20), feed and tap (40), three stages of
-       leaves (about 75)
+     - junction (289), four chain stages of 29, the flop tap (20), feed and tap (40), three
+       stages of leaves (about 75)
+   * - flops of junction 2's chain before the trim
+     - about 539
+     - junction 2 (201), seven chain stages of 29 and the same flop tap, feed, tap and leaves
    * - the west strip's flops before the trim
      - about 490
      - junction, the strip tap, the 96 um run and the entry buffer, the run along the strip, the
        tap and the leaves
 
-The trims add about 20 to 90 ps, one to three buffers a tap. The tile pins stay within about
-3 ps of each other. Within a cluster of 234 flops the leaves spread by about 3 ps, and within
-the large clusters of the central channel and the west strip by about 10 ps. After the trim
+By these figures the chains leave every cluster about 18 ps early before its trim. In the run of
+the planned clock with spare cells the latest clusters of junctions 1, 2 and 3 came out 1.1, 23.4
+and 16.8 ps early against the trim's target. The first plan had five and eight stages, whose
+terms add up to 569 and 568 ps, past the target, and the late clusters that followed could not
+be trimmed. The trims add about 20 to 90 ps, one to three buffers a tap. The tile pins stay
+within about 3 ps of each other. Within a cluster of 234 flops the leaves spread by about 3 ps,
+and within the large clusters of the central channel and the west strip by about 10 ps. After the trim
 every tap's flops lie within about 5 ps of the tiles' registers at both corners, so the top's
 flops spread by about 20 ps, against about 110 ps for the stock tree. The port registers lie in the
 west strip and the west part of the central channel, and we expect them within about 10 ps of
-their mean at both corners (33.4 ps at FF in release 1.0). The tree stage and global route
-should read the same arrivals within a few ps, so global route's repair should add no more hold
-cells than the tree stage's.
+their mean at both corners (33.4 ps at FF in release 1.0).
+
+The tree stage and global route do not read the same arrivals. Read stage by stage under both
+estimates on one tree, each clock net has about the same capacitance (9.1 and 9.5 fF on
+``clk_trunk_2_net``), but global route gives each wire 0.5 to 3 ps more delay, and the slower
+edge adds up to 2 ps to the buffer that it drives. Global route joins every pin to its wire
+through the vias from M1 up to M4 or M5, which the placement estimate leaves out, and that is
+the likely cause. The difference grows with the stages from the clock port, 18 to a tile pin and
+25 to 31 to the top's flops.
+
+.. list-table:: Global route less the tree stage, on the tree of the planned clock with spare cells
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Sinks
+     - SS (ps)
+     - FF (ps)
+   * - tile pins
+     - +15.7
+     - +13.1
+   * - the top's flops, by tap, from the least moved to the most
+     - +15.4 to +22.0
+     - +13.1 to +18.7
+   * - the top's flops against the tiles' registers, mean
+     - +4.9
+     - +4.4
+
+The taps are therefore trimmed 5.1 ps early at SS and 4.0 ps early at FF, the offsets of the
+planned tree without spares, so that the top's flops meet the tiles' registers at global route
+on average. One offset for every tap leaves each within about 4 ps of it. The west strip and the
+central channel, with the most stages, move the most, and the middle vertical channel, nearest
+junction 2, the least. In that run global route's repair added 36 hold cells, against 1,406 at
+the tree stage.
 
 Port budgets
 ------------
@@ -713,6 +763,16 @@ Every flop is a scan flop, stitched in placement order. Each tile has four chain
 and the top has two chains of its own, of 1,061 flops each. Fabric chain 4t+c is chain c of tile
 t, and chains 32 and 33 are the top's, so the fabric has 34 chains. At the 100 MHz shift clock a
 1,244-flop chain loads in 12.4 us.
+
+The top's spare flops (section Spare cells) head its two chains, ahead of the functional flops.
+A spare south of the central channel goes on chain 32 and one north of it on chain 33. The
+clusters on the central channel's centre line lie in neither half, so they are assigned by the
+side of junction 2: those west of the middle vertical channel go on chain 32, and the rest, from
+the one where that channel crosses the central channel eastward, on chain 33. A spare goes by its
+cluster's site, not by where legalization leaves its flop. In the run of the planned clock with
+spare cells chain 32 took 25 spares (15 south, 8 on the centre line and both distributor
+clusters) and chain 33 took 24 (15 north and 9 on the centre line), and each chain held 1,373
+flops.
 
 The clock gate of each deque is an ``ICGx1`` behind ``wsf_clock_gate`` with its SE pin on
 ``scan_en``, so all entry flops are clocked during shift. ``scan_en`` is static in each mode. The

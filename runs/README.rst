@@ -17,7 +17,8 @@ picture where the layout was the subject.
        tree, global-route congestion, routed tile, first whole sign-off run, closure, repeatability
    * - ``wsf_fabric/``
      - placement on the real tile abstract, clock tree, routing, closure, planned ring links, the
-       top tree's branch buffers and global route's hold cells, the planned clock of the top's flops
+       top tree's branch buffers and global route's hold cells, the planned clock of the top's
+       flops, spare cells, the planned clock with spare cells
    * - ``bench/``
      - steal saturation and the virus figures, the ring change that closed the steal rate, the
        slot mark taken over at stop 7

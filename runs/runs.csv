@@ -98,3 +98,8 @@ tile-final-12,wsf_tile,final,3.0,0,14.7,0,0 (ECO 6 cells; 8 iterations from the 
 fabric-place-6,wsf_fabric,place,-6.5,-6.5,29.2,,,74839,0e3d27f on the tile of 0e3d27f (spare cells: 47 clusters; 4 threads)
 fabric-cts-7,wsf_fabric,cts,-12.0,-12.0,5.0,,,74839,0e3d27f on the tile of 0e3d27f (spare cells; 1760 hold cells)
 fabric-groute-13,wsf_fabric,groute,-5.3,-16.8,20.0,0,,74839,0e3d27f on the tile of 0e3d27f (spare cells; 1760+76 hold cells)
+fabric-place-7,wsf_fabric,place,4.1,0.0,29.2,,,74839,eaa8a28 on the views of the 0e3d27f tile (planned clock with spares: 49 clusters with two at the distributor; 4 threads)
+fabric-cts-8,wsf_fabric,cts,9.5,0.0,12.3,,,74839,eaa8a28 less the spares' disconnect during the tree builder (run 1 of fabric record 20; 1407 hold cells)
+fabric-groute-14,wsf_fabric,groute,16.5,0.0,11.5,0,,74839,eaa8a28 less the spares' disconnect during the tree builder (run 1 of fabric record 20; 1407+55 hold cells)
+fabric-cts-9,wsf_fabric,cts,9.5,0.0,12.4,,,74839,0c65d6c from fabric-place-7 (run 2 of fabric record 20; 1406 hold cells)
+fabric-groute-15,wsf_fabric,groute,16.5,0.0,13.9,0,,74839,0c65d6c from fabric-place-7 (run 2 of fabric record 20; 1406+36 hold cells; port-register skew 3.9 ps at FF)
