@@ -643,11 +643,12 @@ their mean at both corners (33.4 ps at FF in release 1.0).
 
 The tree stage and global route do not read the same arrivals. Read stage by stage under both
 estimates on one tree, each clock net has about the same capacitance (9.1 and 9.5 fF on
-``clk_trunk_2_net``), but global route gives each wire 0.5 to 3 ps more delay, and the slower
-edge adds up to 2 ps to the buffer that it drives. Global route joins every pin to its wire
-through the vias from M1 up to M4 or M5, which the placement estimate leaves out, and that is
-the likely cause. The difference grows with the stages from the clock port, 18 to a tile pin and
-25 to 31 to the top's flops.
+``clk_trunk_2_net``), but global route gives each wire up to 2 ps more delay, and the buffer
+that it drives changes by -2.5 to +1.3 ps with the edge it gets. Global route joins every pin to its wire
+through the vias from M1 up to M4 or M5, which the placement estimate leaves out. With the vias'
+resistance set to zero the difference falls to about a third (5.6 ps at the tile pins at SS), so
+the vias are most of the cause, and the rest has not been traced. The difference grows with the
+stages from the clock port, 18 to a tile pin and 25 to 31 to the top's flops.
 
 .. list-table:: Global route less the tree stage, on the tree of the planned clock with spare cells
    :header-rows: 1

@@ -105,6 +105,11 @@ set routed [read_arrivals]
 set routed_means [tap_means]
 foreach net $nets { report_net -digits 2 $net }
 
+# Global route again with the vias at no resistance, to see how much of the difference is theirs
+foreach via {V1 V2 V3 V4 V5 V6 V7 V8} { set_layer_rc -via $via -resistance 0 }
+estimate_parasitics -global_routing
+set viafree_means [tap_means]
+
 foreach path $paths {
     set path [lmap pin $path { get_full_name $pin }]
     puts "path to [lindex $path end]"
@@ -122,10 +127,11 @@ foreach path $paths {
     }
 }
 
-puts "mean arrivals: placement estimate and global route, SS and FF, and their differences"
+puts "mean arrivals: placement estimate and global route, SS and FF, their differences, and global route's without via resistance"
 dict for {name values} $placement_means {
     lassign $values place_ss place_ff
     lassign [dict get $routed_means $name] route_ss route_ff
-    puts [format "  %-40s %7.1f %7.1f %+5.1f   %7.1f %7.1f %+5.1f" $name $place_ss $route_ss [expr {$route_ss - $place_ss}] \
-        $place_ff $route_ff [expr {$route_ff - $place_ff}]]
+    lassign [dict get $viafree_means $name] free_ss free_ff
+    puts [format "  %-40s %7.1f %7.1f %+5.1f %+5.1f   %7.1f %7.1f %+5.1f %+5.1f" $name $place_ss $route_ss [expr {$route_ss - $place_ss}] \
+        [expr {$free_ss - $place_ss}] $place_ff $route_ff [expr {$route_ff - $place_ff}] [expr {$free_ff - $place_ff}]]
 }

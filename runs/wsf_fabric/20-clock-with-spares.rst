@@ -57,30 +57,34 @@ its registers earlier would make the shortening step fire there.
 
 **The tree stage and global route disagree.** ``flow/fabric/clock_estimates.tcl`` reads the clock
 stage by stage under both estimates on run 2's tree database. Each net has about the same
-capacitance (``clk_trunk_2_net`` 9.14 fF placed, 9.51 fF routed), but each wire takes 0.5 to 3 ps
-longer at SS, and the slower edge adds up to 2.4 ps to the buffer that it drives:
+capacitance (``clk_trunk_2_net`` 9.14 fF placed, 9.51 fF routed), but each wire takes up to 2.1 ps
+longer at SS, and the buffer that it drives changes by -2.5 to +1.3 ps with the edge it gets:
 
 .. code-block:: text
 
    pin                              place ss route ss   step   place ff route ff   step
-   clk_trunk_1/Y                        81.2     82.1   -0.6       42.5     42.9   -0.3
-   clk_trunk_2/A                        87.2     91.4   +3.2       48.2     52.1   +3.4
-   clk_trunk_2/Y                       118.3    124.9   +2.4       64.7     69.9   +1.4
-   clk_trunk_3/A                       124.3    131.9   +1.1       70.3     76.7   +1.1
+   clk_trunk_1/Y                        81.2     82.4   -0.3       42.5     43.0   -0.2
+   clk_trunk_2/A                        87.2     90.5   +2.1       48.2     51.0   +2.3
+   clk_trunk_2/Y                       118.3    122.8   +1.3       64.7     68.0   +0.6
+   clk_trunk_3/A                       124.3    130.0   +1.2       70.3     75.0   +1.3
 
 Global route joins every pin to its wire through the vias from M1 up to M4 or M5 (17.2 ohm
-each in the kit's RC), which the placement estimate leaves out. That is the likely cause, though
-this session did not separate the vias from the route's own length. The difference grows with
-the number of stages, 18 to a tile pin and 25 to 31 to a top flop, so the top's flops move later
-against the tiles' registers by 1 to 7.5 ps depending on their tap:
+each in the kit's RC), which the placement estimate leaves out. The same session then sets every
+via's resistance to zero and estimates global route's parasitics again (last column of each
+corner below). The tile pins then move by 5.6 ps instead of 14.5 at SS and the taps by 5.6 to
+9.9 ps instead of 15.4 to 22.0, so the vias make about two thirds of the difference. The rest,
+about 6 to 10 ps at SS, was not traced. The difference grows with the number of stages, 18 to a
+tile pin and 25 to 31 to a top flop, so the top's flops move later against the tiles' registers
+by 1 to 7.5 ps depending on their tap (0 to 4.3 ps without the vias' resistance):
 
 .. code-block:: text
 
-   mean arrivals: placement estimate and global route, SS and FF, and their differences
-     tile pins                                  355.0   369.4 +14.5     200.3   212.3 +12.0
-     clk_tap_channel_2_south_0 (234)            558.8   574.2 +15.4     316.7   329.8 +13.1
-     clk_tap_central_0 (527)                    552.9   574.6 +21.7     315.6   332.9 +17.3
-     clk_tap_west_1 (460)                       557.4   579.4 +22.0     317.6   336.3 +18.7
+   mean arrivals: placement estimate and global route, SS and FF, their differences, and global route's without via resistance
+     tile pins                                  355.0   369.4 +14.5  +5.6     200.3   212.3 +12.0  +3.1
+     clk_tap_central_0 (527)                    552.9   574.6 +21.7  +9.9     315.6   332.9 +17.3  +5.7
+     clk_tap_channel_2_south_0 (234)            558.8   574.2 +15.4  +6.0     316.7   329.8 +13.1  +3.0
+     clk_tap_east_0 (234)                       553.8   571.6 +17.8  +5.6     314.9   330.7 +15.8  +3.2
+     clk_tap_west_1 (460)                       557.4   579.4 +22.0  +8.4     317.6   336.3 +18.7  +5.0
 
 That session runs its own global route without the stage's M3 strips and monitor keep-outs, so its
 tile pins read 1.3 ps earlier than the stage's. The taps are now trimmed to the tiles' registers
