@@ -249,6 +249,11 @@ that much hold. The trims end between 1 ps early and 8 ps late at SS and between
 6 ps early at FF against their targets, since no buffer choice meets both corners more closely.
 The repair added no cell on that path, and the reason was not traced.
 
+The port budgets count from the register whose clock is nearest the mean over every register, and
+the mean includes the 49 spare flops, so they draw it earlier. By the means above that is about
+1.3 ps at SS and 0.7 ps at FF (an estimate from the figures, not a timing run), which the core
+inputs' hold into the tiles loses as well.
+
 Clock power is 0.12 mW above record 17's. The spare flops' clock pins and wires, up to 85 um each,
 are part of it, and the tile views differ. The two were not separated.
 
@@ -270,7 +275,9 @@ What was not run
   has no tile database. The chain lengths above are the placement stage's own lines. The spare
   flops' early clock puts the hops from the last spare to the first functional flop of each chain
   at a hold risk in shift mode, and the flow's repair of those hops was not read.
-- The spare check ran on the placed database only, not after the tree stage or global route.
+- The spare check ran on run 2's databases after placement, the tree stage and global route
+  (``PASS spares: wsf_fabric`` on each, every point within 20.4 um of a cluster, cells up to
+  4.4 um from their sites), but not on a routed one.
 - The scan, utilization, SLVT and channel checks were not run on these databases.
 - Only one offset per corner was tried. A per-tap offset would meet the taps more closely, but it
   needs a global route of the same tree first.
