@@ -12,7 +12,7 @@ Both runs were ``make fabric-groute FABRIC_THREADS=4`` on the tile views of the 
 tile of record 19 (its tile has the older cluster, but the fabric reads only its abstract and
 timing views). Run 1 went from synthesis on the flow of commit eaa8a28 less two things: the tree
 stage left the spares on the clock while the tree builder ran, and its port-register figure still
-counted the spare flops at the chain heads. Run 2 reran the tree stage and global route from run
+counted the spare flops at the chain heads (global route's already did not). Run 2 reran the tree stage and global route from run
 1's placement on commit 0c65d6c, which is eaa8a28 with a comment changed in the tree stage. The
 detailed route was not run.
 
@@ -20,8 +20,9 @@ Faults and fixes
 ----------------
 
 **The placement stage could not run.** It hung the spare flops on ``clk_top``, the single tap of
-the stock tree, which the planned clock does not create. The spares now hang on junction 2's flop
-tap with the top's other flops until the tree stage.
+the stock tree, which the planned clock does not create, so the stage would stop at that lookup
+(read from the script, not run). The spares now hang on junction 2's flop tap with the top's
+other flops until the tree stage.
 
 **Spare flops split into clusters of one.** The tree stage split every sink of a channel where it
 left a gap of more than 20 um, so a spare far from the top's flops would have got its own tap,
@@ -123,7 +124,7 @@ hold 12 NAND2 and exactly 8 NOR2. Five ports reach only the three clusters that 
 the other three reach gates of the fourth as well, so the change fits with no NOR2 to spare.
 
 The spare check failed the placement with main's check, which counted the added clusters as
-stray cells, and passes with the check of this commit, which holds each added cluster to the same
+stray cells, and passes with this branch's check, which holds each added cluster to the same
 rules with its own centre as its site:
 
 .. code-block:: text
