@@ -230,9 +230,9 @@ estimate_parasitics -placement
 # its wire and came out 12 to 15 ps late.
 #
 # The targets are set early by what global route will add. At about the same capacitance its
-# estimate gives each clock wire 0.5 to 3 ps more delay than the placement estimate, through the
-# vias from the pins up to M4 or M5 that the latter leaves out, and the slower edge adds up to 2 ps
-# to the next buffer. The top's flops sit 25 to 31 stages from the clock port and the tile pins
+# estimate gives each clock wire 0.5 to 3 ps more delay than the placement estimate, and the
+# slower edge adds up to 2 ps to the next buffer. About two thirds of it comes from the vias from
+# the pins up to M4 or M5, which the placement estimate leaves out; the rest is not traced. The top's flops sit 25 to 31 stages from the clock port and the tile pins
 # 18, so on the planned tree without spares the flops moved 5.1 ps at SS and 4.0 ps at FF later
 # against the tiles' registers.
 set groute_offsets {ss 5.1 ff 4.0}
