@@ -815,92 +815,91 @@ tie net for its new signal, and an output is joined to its new load.
      - INVx1
      - 3
      - 48
-     - 141
+     - 147
      - 0.044
    * - NAND
      - ``spare_nand2_N``
      - NAND2x1
      - 3
      - 48
-     - 141
+     - 147
      - 0.087
    * - NOR
      - ``spare_nor2_N``
      - NOR2x1
      - 2
      - 32
-     - 94
+     - 98
      - 0.087
    * - AOI
      - ``spare_aoi21_N``
      - AOI21x1
      - 2
      - 32
-     - 94
+     - 98
      - 0.117
    * - OAI
      - ``spare_oai21_N``
      - OAI21x1
      - 1
      - 16
-     - 47
+     - 49
      - 0.117
    * - XOR
      - ``spare_xor2_N``
      - XOR2x1
      - 2
      - 32
-     - 94
+     - 98
      - 0.175
    * - mux
      - ``spare_ao22_N``
      - AO22x1
      - 1
      - 16
-     - 47
+     - 49
      - 0.131
    * - small buffer
      - ``spare_bufx2_N``
      - BUFx2
      - 1
      - 16
-     - 47
+     - 49
      - 0.073
    * - large buffer
      - ``spare_bufx4_N``
      - BUFx4
      - 1
      - 16
-     - 47
+     - 49
      - 0.102
    * - scan flop
      - ``spare_sdfh_N``
      - SDFHx1
      - 1
      - 16
-     - 47
+     - 49
      - 0.365
    * - tie-low
      - ``spare_tielo_N``
      - TIELOx1
      - 1
      - 16
-     - 47
+     - 49
      - 0.044
    * - cluster
      -
      -
      - 18 cells
      - 16 clusters
-     - 47 clusters
+     - 49 clusters
      - 1.983
 
 The tile's 16 clusters take 31.7 um\ :sup:`2`, 0.81% of the scan cell area at floorplan and
 0.78% of the placed tile's cell area (tile placement of the 18-cell clusters,
-``runs/wsf_tile/18-spare-changes.rst``). The fabric's 47 take 93.2 um\ :sup:`2`, about 3.3% of
-the top's own cell area. That share is an estimate from the fabric placed with the earlier
-13-cell clusters, where 75.4 um\ :sup:`2` were 2.67% (``runs/wsf_fabric/19-spares.rst``), since
-the fabric has not been placed with the new ones.
+``runs/wsf_tile/18-spare-changes.rst``). The fabric's 49, 47 along the channels and two at the
+distributor's credit flops, take 97.2 um\ :sup:`2`, 3.41% of the top's own cell area at placement
+(``runs/wsf_fabric/20-clock-with-spares.rst``).
 
 The kit has no mux cell, so a 2:1 mux is the AO22 with the select on one AND pair and its inverse
 (from one of the cluster's inverters or from a net that already carries it) on the other. The
@@ -1094,47 +1093,47 @@ BUFx4 together.
      - 26
      - 48
      - 28
-     - 141
+     - 147
    * - NAND2
      - 13
      - 48
      - 21
-     - 141
+     - 147
    * - NOR2
      - 5
      - 32
      - 19
-     - 94
+     - 98
    * - AOI21
      - 8
      - 32
      - 0
-     - 94
+     - 98
    * - OAI21
      - 4
      - 16
      - 0
-     - 47
+     - 49
    * - XOR2
      - 0
      - 32
      - 2
-     - 94
+     - 98
    * - AO22
      - 1
      - 16
      - 1
-     - 47
+     - 49
    * - BUFx2 and BUFx4
      - 18
      - 32
      - 29
-     - 94
+     - 98
    * - SDFH
      - 5
      - 16
      - 2
-     - 47
+     - 49
 
 The totals say little, because a change can only use the clusters within reach of its copies.
 What counts is the mapping below, which the spare check makes for every change.
@@ -1162,14 +1161,16 @@ the fabric with the 13-cell clusters, and the check lets the centre drift up to 
 site. These seldom add up at the worst point, and we set the reach at 24 um
 (``TILE_SPARE_REACH``, ``FABRIC_SPARE_REACH``), 3.6 um beyond the sites' 20.4 um. On the placed
 tile the worst point is 22.5 um from its nearest cluster's farthest cell and no cluster centre lies
-more than 0.7 um from its site. On the fabric placed with the 13-cell clusters the figures are
-22.7 um and 0.9 um. A lone gate at full reach therefore costs about 68 ps, and the buffer of a copy
+more than 0.7 um from its site. On the fabric placed with the 18-cell clusters (fabric record 20)
+the figures are 23.1 um and 1.3 um. A lone gate at full reach therefore costs about 68 ps, and the buffer of a copy
 adds 20 ps more.
 
 The five vertical channels of the fabric (the two edge strips and the three channels between tile
 columns) run the core's height of 188.46 um and take seven clusters each, 26.9 um apart. The
 central channel is taken in four segments over the tile columns, 83.7 um long, with three clusters
-each, 27.9 um apart. That makes 47 clusters. Each arm of ring stops 1 to 3 and 5 to 7 holds one
+each, 27.9 um apart. That makes 47 clusters along the channels. Two more stand 3 um either side
+of the centre of the distributor's 24 credit flops, sited from the placed flops after global
+placement, because change F4 needs eight NOR2 within reach of them (see below). Each arm of ring stops 1 to 3 and 5 to 7 holds one
 cluster, and the cluster where its channel crosses the central channel stands at the arm's end.
 Stop 0's fence in the west strip holds one and has one more at each end, and the strip's other
 four serve the distributor, the decoder and the idle detector. The north and south margins
@@ -1250,64 +1251,60 @@ worst path 8.6 ps at sign-off (``runs/wsf_tile/16-spares.rst``).
      - yes
    * - F1
      - 4 8 12 15 18 22 26 31 (16 clusters)
-     - 18.0
+     - 18.2
      - 96
      - 106.3
      - +10
      - yes
    * - F2
-     - 3 9 11 16 18 22 26 31 (15 clusters)
-     - 18.0
-     - 116
+     - 3 9 11 16 18 22 25 31 (15 clusters)
+     - 18.3
+     - 117
      - 208.9
-     - +93
+     - +92
      - yes
    * - F3
      - 37 (37)
-     - 5.9
-     - 52
+     - 7.2
+     - 54
      - 438.4
-     - +386
+     - +384
      - yes
    * - F4
-     - none (10 38)
-     -
-     - 108 at 24 um
+     - 10 38 47 48 (10 38 47 48)
+     - 21.5
+     - 103
      - 284.7
-     -
-     - no
+     - +182
+     - yes
    * - F5
-     - none (3 4)
-     -
-     - 168 at 24 um
+     - 3 (3 4)
+     - 15.0
+     - 150
      - 39.1
-     - -129
-     - no
+     - -111
+     - cells only
    * - F6
-     - none (39 40)
-     -
-     - 168 at 24 um
+     - 39 (39 40)
+     - 11.7
+     - 143
      - 162.9
-     - -5
-     - no
+     - +20
+     - yes
    * - F7
      - 4 (3 4)
-     - 18.0
+     - 17.8
      - 96
      - 451.7
      - +356
      - yes
 
-The tile's figures come from its placement with the 18-cell clusters, the fabric's from the fabric
-placed with the 13-cell clusters (``runs/wsf_fabric/19-spares.rst``), which is the only placed
-fabric with spares. The run is ``runs/wsf_tile/18-spare-changes.rst``.
+The tile's figures come from its placement with the 18-cell clusters
+(``runs/wsf_tile/18-spare-changes.rst``), the fabric's from its placement with the 18-cell
+clusters and the two distributor clusters (``runs/wsf_fabric/20-clock-with-spares.rst``).
 
-Four changes cannot be made as they stand:
+Three changes cannot be made as they stand:
 
-- F4 needs eight copies at the distributor's 24 credit flops, which stand together in the central
-  channel west of junction 2. Two clusters lie within reach. With the 13-cell clusters they make
-  two copies, and with the 18-cell ones four, since each then holds two NOR2, three INV and two
-  buffers. Two more clusters at the credit logic make the other four, and one more is not enough.
 - T1 and T4 find their cells, but their logic lies on the tile's worst path, from a deque's flags
   through the steal engine's choice and the arbiters to the ring port, with 27 ps of slack. Their
   gates alone take 60 to 80 ps, so neither can be made in metal without first winning that slack
@@ -1316,12 +1313,13 @@ Four changes cannot be made as they stand:
   figure is the decoder's worst path, which the new bit's own path may not share, so F5 is to be
   timed on its own path before it is relied on.
 
-F5 and F6 fail the mapping only on the 13-cell fabric, whose clusters hold one INV and two NAND2
-where a copy needs two INV (F5) and three NAND2 (F6). The 18-cell clusters hold both, and the
-check will confirm it once the fabric is placed with them. F6 at full reach is 5 ps short and needs
-its cluster within about 21 um. On the tile, the whole list made at once runs short at T7, the
+F4 needs eight copies at the distributor's 24 credit flops, which stand together in the central
+channel west of junction 2. The two channel clusters within reach make four, and the two clusters
+added at the credit flops make the other four, with no NOR2 to spare. On the 13-cell fabric of
+fabric record 19, F4, F5 and F6 could not be made, since its clusters held one NOR2, one INV and
+two NAND2. F6 at full reach would be 5 ps short, and its cluster lies 11.7 um away. On the tile, the whole list made at once runs short at T7, the
 last change mapped, because T1, T2 and T4 have taken the deque columns' AOI21 and inverters
-before it (5 of 6 made). On the 13-cell fabric the whole list makes F1, F2 and F3 of the seven.
+before it (5 of 6 made). On the fabric the whole list makes all seven.
 
 Placement, clock and scan
 -------------------------
@@ -1336,9 +1334,11 @@ are dont_touch, so no repair sizes, buffers or removes them. The spare flops are
 tree builder stops on a dont_touch sink.
 
 Each spare flop is a clock sink like any other: in the tile it hangs on the clock port's net with
-the other free flops and gets its tree from the clock tree stage, and in the fabric it hangs on
-the tap of the top's own flops (``clk_top_net``), whose tree is built and delayed to the tiles'
-insertion. Its SE pin is on ``scan_en``, its D pin on the tie cell, and it joins a scan chain.
+the other free flops and gets its tree from the clock tree stage, and in the fabric it hangs on the
+output of the nearest channel tap of the top's planned clock, measured along the channels, and
+stays out of the tree stage's clusters and trims (section Clocking). It is therefore clocked 40 to
+100 ps ahead of the top's flops at SS, and an ECO that takes one must time its paths with that
+clock. Its SE pin is on ``scan_en``, its D pin on the tie cell, and it joins a scan chain.
 
 We put the spare flops on the chains for two reasons. A spare flop that a change takes into use
 is then already scan-tested, and the change needs no new scan wiring, since its QN keeps driving
@@ -1348,10 +1348,11 @@ so each spare flop takes its place in the chain of its stripe like a functional 
 neighbours, and the chains grow by four flops each (1,266 or 1,267). In the fabric the top's
 flops stand in a few places and the spares far from them, so a spare stitched among them by
 location followed a ring register over 41 um and slowed that register's path into a tile by
-64 ps. The fabric's spare flops therefore head the top's two chains instead, the lower half of
-them by y chain 32 and the upper half chain 33, each running east through every other spare and
-back west through the rest to the chain's first functional flop. Chains 32 and 33 grow to 1,371
-and 1,373 flops. The scan check traces every chain through its spares and fails on any scan flop
+64 ps. The fabric's spare flops therefore head the top's two chains instead, those south of the central
+channel, and those on its centre line west of the middle vertical channel, on chain 32 and the
+rest on chain 33, each running east through every other spare and
+back west through the rest to the chain's first functional flop. Chains 32 and 33 hold 1,373 flops
+each (fabric record 20). The scan check traces every chain through its spares and fails on any scan flop
 that is on no chain, and the scan shift simulation shifts through them like any other flop.
 
 Note that odb refuses to disconnect a pin of a dont_touch instance (ODB-0370) or a pin on a
