@@ -284,8 +284,8 @@ Spare cells and the top's planned clock
 The spare-cell plan of both levels and the planned clock of the fabric top's own flops were
 reviewed against the requirements and the plan alone, by working the listed changes, distances,
 chain counts and clock arrivals through the floorplan of release 1.0 and the top's global-route
-trial (fabric record 17). Findings S1 to S11 came from that review. None is fixed yet: both
-plans are work toward release 1.1, and neither has been signed off.
+trial (fabric record 17). Findings S1 to S11 came from that review. The fixes went into the
+plans and flows of release 1.1 and were judged at placement and global route.
 
 .. list-table::
    :header-rows: 1
@@ -308,7 +308,8 @@ plans are work toward release 1.1, and neither has been signed off.
        distributor cluster at the credit logic or drop F4, and let the spare check map every
        listed change to cells within reach.
      - the spare check, once it maps changes
-     - Open.
+     - Fixed: two clusters 3 um either side of the credit flops' centre; the spare check maps every
+       copy of F4 on fabric record 20's placement, with no NOR2 to spare.
    * - S2
      - The tile's four thieves stand together in the north middle (x 49 to 67, y 71 to 79), not
        under their own lanes, and the six clusters in reach of them and of the steal engine hold
@@ -317,7 +318,8 @@ plans are work toward release 1.1, and neither has been signed off.
      - Count per reach as for S1, correct the statement that each unit finds its copies' spares
        under its own lanes, and add two AOI21 to the north row.
      - the spare check, once it maps changes
-     - Open.
+     - Fixed: two AOI21 and three NAND2 in every cluster, the statement corrected, and the check
+       maps T4 on the placed tile (``runs/wsf_tile/18-spare-changes.rst``).
    * - S3
      - Changes T5, F5 and F6 list too few cells. The spare flop has QN only and the AO22 does not
        invert, so a register's hold loop needs an inverter, the mux needs the write enable's
@@ -326,7 +328,8 @@ plans are work toward release 1.1, and neither has been signed off.
      - moderate
      - Recount each change from a gate sketch and redo the cluster and total tables.
      - not applicable
-     - Open.
+     - Fixed: every change recounted from a gate sketch (T3 dropped, T8 and F8 folded into each
+       copy's buffer); the cluster is 17 spares and a tie cell.
    * - S4
      - 14 of the 47 fabric spare sites are more than 20 um from any of the top's flops, so the
        clock plan's split of each channel's flops makes each of them a one-flop cluster with its
@@ -336,7 +339,8 @@ plans are work toward release 1.1, and neither has been signed off.
      - Hang spare flops on the nearest cluster's tap whatever the gap and leave them out of the
        split and the trim, or drop the spare flop at those sites; say so in both sections.
      - fabric record 17's clock figures, rerun with the spares
-     - Open.
+     - Fixed: spare flops stay out of the split and the trims and hang on the nearest tap after the
+       tree builder (fabric record 20).
    * - S5
      - The plan's arrival before the trim adds up to 569 ps from its own terms (289 + 5 x 29 + 20
        + 40 + 75), not about 540, and junction 2 gives 568, both past the 558 ps target, which a
@@ -347,7 +351,9 @@ plans are work toward release 1.1, and neither has been signed off.
      - Use four and seven chain stages or size each chain from its latest cluster, time again
        after each move, remove an unloaded tap, and correct the figure.
      - fabric record 17, run 3
-     - Open.
+     - Fixed: chains of four and seven stages, a chain shortened while a cluster is late and
+       unloaded buffers removed; the latest clusters came 1.1, 23.4 and 16.8 ps early before the
+       trims (fabric record 20). Junction 1 keeps only 1.1 ps.
    * - S6
      - The reach budget exceeds its 60 ps by the plan's own wire figure: 22 um of reach, 44 um of
        wire there and back, is about 65 ps, and with a cell up to 3 um off its cluster's centre
@@ -358,7 +364,9 @@ plans are work toward release 1.1, and neither has been signed off.
      - Budget each change by its gate levels plus the detour, hold clusters to about 2 um of
        drift, measure reach to a cluster's farthest cell, and commit the slack script with its run.
      - the spare check
-     - Open.
+     - Fixed in the plan and the check: each change budgeted by gate levels and detour, reach
+       measured to a cluster's farthest cell and set at 24 um, clusters held to 2 um, the slack
+       script committed with its run. T1, T4 and F5 are short of slack and stay listed.
    * - S7
      - The tree stage and global route do not agree within a few ps: record 17 read the clock
        13.9 ps later at the tile pins and 16 to 22 ps later at the taps at global route (SS).
@@ -367,14 +375,16 @@ plans are work toward release 1.1, and neither has been signed off.
      - Give the measured offsets and that their cause is open, and trim against global route's
        reading or bias the strip taps.
      - fabric record 17
-     - Open.
+     - Partly fixed: about two thirds of the offset comes from the pin vias that the placement
+       estimate leaves out, the rest is not traced; the taps are trimmed 5.1 ps early at SS and 4.0
+       ps at FF (fabric record 20).
    * - S8
      - The rule that puts a fabric spare flop on chain 32 or 33 by the lower or upper half of the
        die is undefined for the 17 sites on the die's centre line (y about 94.7).
      - minor
      - Assign those sites explicitly, for example by the side of junction 2.
      - the scan check
-     - Open.
+     - Fixed: centre-line sites go by their cluster's side of the middle vertical channel.
    * - S9
      - The spare flops' scan route is unplanned: the tour is about 1 mm a chain, and above the
        tiles the top has only vertical M7, so each hop detours through the 5 um margins or the
@@ -390,7 +400,8 @@ plans are work toward release 1.1, and neither has been signed off.
      - minor
      - State the new figure and which band applies.
      - the utilization check
-     - Open.
+     - Fixed: the plan states 60.2% at floorplan (60.7% with taps) and that the floorplan check's
+       band applies.
    * - S11
      - The plan's flop and chain counts disagree: the clock section counts 2,697 top flops, the
        sizes section 2,122, the scan section chains of 1,061 and 1,244, and the spare section grows
@@ -398,4 +409,4 @@ plans are work toward release 1.1, and neither has been signed off.
      - minor
      - Bring the sizes and scan sections to the release run's figures and name the run.
      - not applicable
-     - Open.
+     - Fixed: the sizes and scan sections give the release run's flop and chain counts.
