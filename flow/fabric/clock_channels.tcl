@@ -192,13 +192,37 @@ set_propagated_clock [all_clocks]
 # channel. The spares are off the clock while the tree builder runs, since its net repair buffers
 # every long clock net and left on junction 2's flop tap they got four buffers there, which drove
 # nothing once the spares moved.
+#
+# A spare flop that heads a scan chain takes scan_in from a port, so sign-off holds it to the port
+# skew limit with the port registers. Such a spare hangs on the leaf net of the nearest of the top's
+# flops instead: on its tap, spare_sdfh_4 came 78 ps before the port registers' mean against the
+# limit of 56 ps.
 proc channel_distance {x0 y0 x1 y1} {
     if {[same_channel $::channels $x0 $y0 $x1 $y1]} { return [expr {abs($x1 - $x0) + abs($y1 - $y0)}] }
     return [expr {abs($x1 - $x0) + abs($y0 - $::central_y) + abs($y1 - $::central_y)}]
 }
 set spare_gaps {}
+set chain_heads 0
 foreach iterm $spare_sinks {
     lassign [$iterm getAvgXY] found x y
+    set scan_net [[[$iterm getInst] findITerm SI] getNet]
+    if {$scan_net ne "NULL" && [llength [$scan_net getBTerms]]} {
+        set nearest ""
+        foreach sink $sinks {
+            lassign [$sink getAvgXY] found sink_x sink_y
+            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $sink
+                set nearest_distance $distance
+            }
+        }
+        $iterm disconnect
+        $iterm connect [$nearest getNet]
+        puts [format "clock: %s heads a scan chain, on %s with %s, %.1f um away" [[$iterm getInst] getName] \
+            [[$nearest getNet] getName] [[$nearest getInst] getName] [expr {$nearest_distance / double($dbu)}]]
+        incr chain_heads
+        continue
+    }
     set nearest ""
     foreach entry $taps {
         lassign [[[$block findInst [lindex $entry 1]] findITerm Y] getAvgXY] found tap_x tap_y
@@ -213,7 +237,7 @@ foreach iterm $spare_sinks {
     lappend spare_gaps [expr {$nearest_distance / double($dbu)}]
 }
 if {[llength $spare_sinks]} {
-    puts [format "clock: %d spare flops on their nearest taps, %.1f to %.1f um away" [llength $spare_sinks] \
+    puts [format "clock: %d spare flops on their nearest taps, %.1f to %.1f um away" [expr {[llength $spare_sinks] - $chain_heads}] \
         [tcl::mathfunc::min {*}$spare_gaps] [tcl::mathfunc::max {*}$spare_gaps]]
 }
 estimate_parasitics -placement
@@ -229,16 +253,17 @@ estimate_parasitics -placement
 # trial is estimated again: without that, the taps of junction 1 were trimmed on a feed without
 # its wire and came out 12 to 15 ps late.
 #
-# The targets are set early by what global route will add. At about the same capacitance its
-# estimate gives each clock wire 0.5 to 3 ps more delay than the placement estimate, and the
-# slower edge adds up to 2 ps to the next buffer. About two thirds of it comes from the vias from
-# the pins up to M4 or M5, which the placement estimate leaves out; the rest is not traced. The top's flops sit 25 to 31 stages from the clock port and the tile pins
-# 18, so on the planned tree without spares the flops moved 5.1 ps at SS and 4.0 ps at FF later
-# against the tiles' registers.
-set groute_offsets {ss 5.1 ff 4.0}
+# The targets allow for what the routed database will read. Global route reads each clock wire
+# 0.5 to 3 ps slower than the placement estimate, about two thirds of it through the pin vias that
+# the estimate leaves out, and the detailed route and extraction read the tiles' clock pins later
+# still. From this stage to the extracted database the top's flops moved 6.8 ps at SS and 3.1 ps at
+# FF earlier against the tiles' registers (fabric record 21), so the targets lie that much later.
+# Targets set 5.1 and 4.0 ps early by global route's reading alone left the routed flops 8.7 and
+# 10.1 ps early, and the core inputs' hold into the tiles lost about as much.
+set route_offsets {ss -6.8 ff -3.1}
 set targets [dict create]
 foreach corner {ss ff} {
-    dict set targets $corner [expr {[mean [tile_pin_arrivals $corner]] + [tile_insertion $corner] - [dict get $groute_offsets $corner]}]
+    dict set targets $corner [expr {[mean [tile_pin_arrivals $corner]] + [tile_insertion $corner] - [dict get $route_offsets $corner]}]
 }
 puts [format "clock: tap targets %.1f ps at SS and %.1f ps at FF" [dict get $targets ss] [dict get $targets ff]]
 proc tap_misses {name offsets} {
