@@ -201,12 +201,25 @@ proc channel_distance {x0 y0 x1 y1} {
     if {[same_channel $::channels $x0 $y0 $x1 $y1]} { return [expr {abs($x1 - $x0) + abs($y1 - $y0)}] }
     return [expr {abs($x1 - $x0) + abs($y0 - $::central_y) + abs($y1 - $::central_y)}]
 }
+# A net driven by a port, straight or through buffers
+proc from_port {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { return 1 }
+        set next "NULL"
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            if {![string match BUF* [[[$driver getInst] getMaster] getName]]} { return 0 }
+            set next [[[$driver getInst] findITerm A] getNet]
+        }
+        set net $next
+    }
+    return 0
+}
 set spare_gaps {}
 set chain_heads 0
 foreach iterm $spare_sinks {
     lassign [$iterm getAvgXY] found x y
-    set scan_net [[[$iterm getInst] findITerm SI] getNet]
-    if {$scan_net ne "NULL" && [llength [$scan_net getBTerms]]} {
+    if {[from_port [[[$iterm getInst] findITerm SI] getNet]]} {
         set nearest ""
         foreach sink $sinks {
             lassign [$sink getAvgXY] found sink_x sink_y
