@@ -577,7 +577,11 @@ The spares are taken off the clock while the tree builder runs, because its net 
 every long clock net and would otherwise put buffers on their wires. A spare flop is therefore
 clocked straight from its tap, 40 to 100 ps ahead of the top's flops at SS (75 ps on average,
 and 41 ps at FF, in the run of the planned clock with spare cells), and an ECO that takes one
-must time the paths through it with that clock.
+must time the paths through it with that clock. The two spare flops that head the top's scan
+chains are the exception. They take ``scan_in`` from a port, so sign-off holds them to the port
+skew limit of 56 ps with the port registers, and each hangs on the leaf net of the nearest of the
+top's flops, which clocks it within a few ps of them. On its tap, ``spare_sdfh_4`` came 78 ps
+before the port registers' mean (fabric record 21).
 
 Last, each tap is trimmed. A trim can only add delay, so every cluster fed from a junction's
 chain must be early at both corners before it. While the latest of them is late, the chain loses
@@ -670,12 +674,15 @@ stages from the clock port, 18 to a tile pin and 25 to 31 to the top's flops.
      - +4.9
      - +4.4
 
-The taps are therefore trimmed 5.1 ps early at SS and 4.0 ps early at FF, the offsets of the
-planned tree without spares, so that the top's flops meet the tiles' registers at global route
-on average. One offset for every tap leaves each within about 4 ps of it. The west strip and the
-central channel, with the most stages, move the most, and the middle vertical channel, nearest
-junction 2, the least. In that run global route's repair added 36 hold cells, against 1,406 at
-the tree stage.
+The detailed route and extraction then read the tiles' clock pins later still, so the trims
+aim at the extracted database instead. From the tree stage to the extracted database the top's
+flops moved 6.8 ps at SS and 3.1 ps at FF earlier against the tiles' registers (fabric record 21),
+and the taps are therefore trimmed that much late. With targets 5.1 and 4.0 ps early, set by global
+route's reading alone, the routed flops stood 8.7 and 10.1 ps ahead of the tiles' registers, and
+the core inputs into the tiles, whose budgets count from the port registers' clock, lost about as
+much hold (+6.1 ps at FF at sign-off). One offset for every tap leaves each within about 4 ps of
+it. The west strip and the central channel, with the most stages, move the most, and the middle
+vertical channel, nearest junction 2, the least.
 
 Port budgets
 ------------

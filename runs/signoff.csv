@@ -8,19 +8,19 @@ wsf_fabric,bench_steal_rate_cold,1
 wsf_fabric,bench_stolen_rate,1.317
 wsf_fabric,bench_window_end_ns,13907
 wsf_fabric,bench_window_start_ns,469
-wsf_fabric,cell_area_um2,3007.47
+wsf_fabric,cell_area_um2,2990.17
 wsf_fabric,core_area_um2,74250.2
 wsf_fabric,die_area_um2,74839.5
 wsf_fabric,excepted_endpoints,4
 wsf_fabric,exceptions,6
-wsf_fabric,hold_slack_ns,0.008844
+wsf_fabric,hold_slack_ns,0.012471
 wsf_fabric,max_delays_ns,0.56
 wsf_fabric,period_ns,1.1198
-wsf_fabric,power_mw,87.1638
-wsf_fabric,setup_slack_ns,0.019321
+wsf_fabric,power_mw,87.1275
+wsf_fabric,setup_slack_ns,0.004334
 wsf_fabric,synth_cells,10824
-wsf_fabric,timed_endpoints,22932
-wsf_fabric,wire_length_um,279843
+wsf_fabric,timed_endpoints,23030
+wsf_fabric,wire_length_um,267863
 wsf_tile,bench_cycles,12527
 wsf_tile,bench_pop_rate,1
 wsf_tile,bench_push_rate,1
@@ -30,15 +30,15 @@ wsf_tile,bench_steal_rate_cold,1
 wsf_tile,bench_stolen_rate,1.317
 wsf_tile,bench_window_end_ns,13907
 wsf_tile,bench_window_start_ns,469
-wsf_tile,cell_area_um2,4249.53
+wsf_tile,cell_area_um2,4287.83
 wsf_tile,core_area_um2,6648.77
 wsf_tile,die_area_um2,7005.69
 wsf_tile,excepted_endpoints,0
 wsf_tile,exceptions,2
-wsf_tile,hold_slack_ns,0.014491
+wsf_tile,hold_slack_ns,0.015649
 wsf_tile,period_ns,1.1198
-wsf_tile,power_mw,9.455
-wsf_tile,setup_slack_ns,0.011584
+wsf_tile,power_mw,9.50363
+wsf_tile,setup_slack_ns,0.010435
 wsf_tile,synth_cells,25759
-wsf_tile,timed_endpoints,20918
-wsf_tile,wire_length_um,180260
+wsf_tile,timed_endpoints,20950
+wsf_tile,wire_length_um,180630
