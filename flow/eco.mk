@@ -167,20 +167,21 @@ ECO_LEFS := $(ECO_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L,$(ECO_
 ECO_CELL_GDS := $(foreach vt,R L SL,$(ECO_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(abspath $(ECO_BUILD)/base/tile/6_final.gds)
 endif
 ECO_ROUTE_ITERATIONS ?= 8
+ECO_ROUTE_ROUNDS ?= 6
 ECO_ROUTE_ENV := ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROOT=$(CURDIR) TILE_ROOT=$(CURDIR) ECO_LOAD=$(ECO_LOAD) ECO_PLATFORM=$(ECO_PLATFORM) FLOW_HOME=$(FLOW_HOME) \
   ECO_SIGNAL_LAYERS=$(ECO_SIGNAL_LAYERS) ECO_CLOCK_LAYERS=$(ECO_CLOCK_LAYERS)
 $(eval $(call eco_key,route,$(ECO_BUILD)/base/6_final.odb $(ECO_BUILD)/map/changes.tcl $(ECO_DIR)/eco_apply.tcl \
   $(ECO_DIR)/eco_route.tcl $(ECO_DIR)/eco_splice.tcl $(ECO_DIR)/eco_check.tcl $(ECO_DIR)/hold.py $(ECO_DIR)/route.py \
   $(ECO_DIR)/names.tcl $(ECO_LOAD),$(ECO_SIGNAL_LAYERS) $(ECO_CLOCK_LAYERS) $(ECO_ROUTE_ITERATIONS)))
 $(ECO_ROUTE)/eco.odb: $(ECO_BUILD)/route.key
-	rm -rf $(@D)
 	mkdir -p $(@D)
+	rm -f $(@D)/eco.* $(@D)/patched.* $(@D)/routed_nets.tcl
 	$(ECO_ROUTE_ENV) ECO_INPUT=$(abspath $(ECO_BUILD)/base/6_final.odb) ECO_CHANGES=$(abspath $(ECO_BUILD)/map/changes.tcl) \
 	  ECO_OUTPUT=$(abspath $(@D))/patched.odb $(ECO_OPENROAD) $(ECO_DIR)/eco_apply.tcl > $(@D)/apply.log 2>&1 \
 	  || { tail -30 $(@D)/apply.log; exit 1; }
 	@grep '^\[INFO ECO' $(@D)/apply.log || true
 	$(ECO_ROUTE_ENV) python3 $(ECO_DIR)/route.py --patched $(@D)/patched.odb --base $(ECO_BUILD)/base/6_final.odb \
-	  --changes $(ECO_BUILD)/map/changes.tcl --lef $(firstword $(ECO_LEFS)) --folder $(@D) -- $(ECO_OPENROAD)
+	  --changes $(ECO_BUILD)/map/changes.tcl --lef $(firstword $(ECO_LEFS)) --folder $(@D) --rounds $(ECO_ROUTE_ROUNDS) -- $(ECO_OPENROAD)
 	mv $(@D)/eco.new.def $(@D)/eco.def
 	mv $(@D)/eco.new.v $(@D)/eco.v
 	mv $(@D)/eco.new.odb $@

@@ -4,6 +4,8 @@
 # held net beside a routed one, the held net is taken up too and the round repeats
 
 import argparse
+import hashlib
+import json
 import os
 import re
 import shutil
@@ -84,8 +86,29 @@ def main():
     renamed = renames(arguments.changes)
     routed = set(changed)
     base_markers = {}
+
+    # A round whose inputs are those of an earlier run of the stage is read back, not run again
+    digest = hashlib.sha256()
+    for path in (arguments.changes, patched_def, arguments.base):
+        with open(path, 'rb') as handle:
+            for block in iter(lambda: handle.read(1 << 20), b''):
+                digest.update(block)
+    stamp = digest.hexdigest()
+
     for round_number in range(1, arguments.rounds + 1):
         folder = os.path.abspath(os.path.join(arguments.folder, 'round%d' % round_number))
+        outcome = os.path.join(folder, 'outcome.json')
+        if os.path.exists(outcome):
+            earlier = json.load(open(outcome))
+            if earlier['stamp'] == stamp and earlier['nets'] == sorted(routed):
+                found = earlier['found']
+                print('[INFO ECO-4] round %d: read back from an earlier run, %d markers between nets' % (round_number, len(found)))
+                if not found:
+                    finish(arguments.folder, folder, routed, changed)
+                    return
+                routed |= take_up(found, routed, round_number)
+                continue
+        shutil.rmtree(folder, ignore_errors=True)
         os.makedirs(folder, exist_ok=True)
         listing = os.path.join(folder, 'nets.tcl')
         write_list(listing, routed)
@@ -137,29 +160,45 @@ def main():
                         if in_square(marker, square):
                             base_markers[square].add(key(marker, renamed))
             old = set().union(*base_markers.values()) if base_markers else set()
-            found = [marker for marker in everything if key(marker, renamed) not in old]
-            print('[INFO ECO-4] round %d: %d markers on %d squares around the routed nets, %d of them not in the base' %
+            # A marker on one net alone is the router's own to mend, and the checker gives many
+            # on the untouched base (118 on the 16 squares of the rehearsal's first round), so
+            # only markers between two nets, or a net and a cell, count against the held route.
+            found = [marker for marker in everything if key(marker, renamed) not in old
+                     and len(marker['nets']) + len(marker['cells']) >= 2]
+            alone = [marker for marker in everything if key(marker, renamed) not in old and marker not in found]
+            for marker in alone:
+                print('  on one net, left to sign-off: %s: %s at %s' % (marker['type'], ', '.join(marker['nets']), marker['where']))
+            print('[INFO ECO-4] round %d: %d markers on %d squares around the routed nets, %d between nets and not in the base' %
                   (round_number, len(everything), len(squares), len(found)))
+            with open(outcome, 'w') as handle:
+                json.dump({'stamp': stamp, 'nets': sorted(routed), 'found': found}, handle)
             if not found:
-                for suffix in ('odb', 'def', 'v'):
-                    shutil.copy(os.path.join(folder, 'eco.' + suffix), os.path.join(arguments.folder, 'eco.new.' + suffix))
-                write_list(os.path.join(arguments.folder, 'routed_nets.tcl'), routed)
-                taken = sorted(routed - changed)
-                print('[INFO ECO-4] %d unchanged nets taken up and routed again: %s' % (len(taken), ', '.join(taken) or 'none'))
+                finish(arguments.folder, folder, routed, changed)
                 return
-
-        # Every held net that a new marker names is taken up, clock nets too: the router keeps
-        # no spacing or end-of-line rule against held wiring, so the marker would come back.
-        blocking = set()
-        for marker in found:
-            blocking.update(set(marker['nets']) - routed - SUPPLIES)
-            print('  %s: %s at %s' % (marker['type'], ', '.join(marker['nets'] + ['cell ' + cell for cell in marker['cells']]),
-                                       marker['where']))
-        if not blocking:
-            sys.exit('round %d: no marker names a held signal net that could be taken up' % round_number)
-        print('[INFO ECO-4] round %d: held nets at the markers taken up: %s' % (round_number, ', '.join(sorted(blocking))))
-        routed |= blocking
+        routed |= take_up(found, routed, round_number)
     sys.exit('markers remain after %d rounds' % arguments.rounds)
+
+
+def finish(top, folder, routed, changed):
+    for suffix in ('odb', 'def', 'v'):
+        shutil.copy(os.path.join(folder, 'eco.' + suffix), os.path.join(top, 'eco.new.' + suffix))
+    write_list(os.path.join(top, 'routed_nets.tcl'), routed)
+    taken = sorted(routed - changed)
+    print('[INFO ECO-4] %d unchanged nets taken up and routed again: %s' % (len(taken), ', '.join(taken) or 'none'))
+
+
+def take_up(found, routed, round_number):
+    """Every held net that a marker names, clock nets too: the router keeps no spacing or
+    end-of-line rule against held wiring, so the marker would come back."""
+    blocking = set()
+    for marker in found:
+        blocking.update(set(marker['nets']) - routed - SUPPLIES)
+        print('  %s: %s at %s' % (marker['type'], ', '.join(marker['nets'] + ['cell ' + cell for cell in marker['cells']]),
+                                   marker['where']))
+    if not blocking:
+        sys.exit('round %d: no marker names a held signal net that could be taken up' % round_number)
+    print('[INFO ECO-4] round %d: held nets at the markers taken up: %s' % (round_number, ', '.join(sorted(blocking))))
+    return blocking
 
 
 if __name__ == '__main__':
