@@ -910,16 +910,19 @@ Yosys and ABC map the patch onto a Liberty file of the spare kinds alone. Before
 the base with the changes is simulated again and must agree with the changed netlist at every
 endpoint.
 
-The router is given the changed nets alone. In its own incremental mode it took up and rerouted
-the nets around the changes too (the run record of the rehearsal), so the route runs in a scratch
-session read from the patched DEF in which every other net is special wiring, which the router
-treats as fixed. A marker that stays between a changed net and a held one takes the held net up
-for the next round, at most three rounds; this is the only way that a net other than the changed
-ones is routed again, and the wire check lists such nets. No cell is placed, moved or removed, and
-the stage stops if any cell differs from the base.
+The router is given the changed nets alone. In its own incremental mode it takes every net of
+each region again and needs pin access for all of them with every wire in place, which it did not
+find (the run record of the rehearsal), so the route runs in a scratch session read from the
+patched DEF in which every other net is special wiring. The router leaves that wiring alone but
+keeps no spacing, corner or end-of-line rule against it. Each round's routes are therefore written
+back into the patched database and checked with the router's checker on 15 um squares around the
+routed nets, and a marker between two nets that the base does not have takes the held net that it
+names up for the next round, for ten rounds at most. This is the only way that a net other than
+the changed ones is routed again, and the wire check lists such nets. A round whose inputs are
+those of an earlier run is read back. No cell is placed, moved or removed, and the stage stops if
+any cell differs from the base.
 
-The spares' tie cells, taps and fillers are base-layer cells like any other, so a metal-only ECO
-can only rewire them. The base-layer check compares the two streams on the layers below M1 by
+The base-layer check compares the two streams on the layers below M1 by
 name in the platform's layer properties: well, fin, gate and its dummy and cut layers, active,
 both implants, SDT, LIG, LISD, V0, the Vt and SRAM marker layers and the cell boundary. It also
 compares every cell placement and every cell's own layout, so the cells' M1 and pins are covered

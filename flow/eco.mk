@@ -167,7 +167,7 @@ ECO_LEFS := $(ECO_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L,$(ECO_
 ECO_CELL_GDS := $(foreach vt,R L SL,$(ECO_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(abspath $(ECO_BUILD)/base/tile/6_final.gds)
 endif
 ECO_ROUTE_ITERATIONS ?= 8
-ECO_ROUTE_ROUNDS ?= 6
+ECO_ROUTE_ROUNDS ?= 10
 ECO_ROUTE_ENV := ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROOT=$(CURDIR) TILE_ROOT=$(CURDIR) ECO_LOAD=$(ECO_LOAD) ECO_PLATFORM=$(ECO_PLATFORM) FLOW_HOME=$(FLOW_HOME) \
   ECO_SIGNAL_LAYERS=$(ECO_SIGNAL_LAYERS) ECO_CLOCK_LAYERS=$(ECO_CLOCK_LAYERS)
 $(eval $(call eco_key,route,$(ECO_BUILD)/base/6_final.odb $(ECO_BUILD)/map/changes.tcl $(ECO_DIR)/eco_apply.tcl \
@@ -262,3 +262,11 @@ $(ECO_BUILD)/check/timing.log: $(ECO_ROUTE)/eco.odb $(ECO_DIR)/timing.tcl
 	mv $@.new $@
 	@grep '^\[INFO ECO' $@
 eco-timing: $(ECO_BUILD)/check/timing.log
+
+# Layout picture for the record
+$(ECO_BUILD)/check/eco.png: $(ECO_ROUTE)/eco.odb $(ECO_DIR)/picture.tcl
+	mkdir -p $(@D)
+	ECO_ROOT=$(CURDIR) TILE_ROOT=$(CURDIR) ECO_LOAD=$(ECO_LOAD) ECO_INPUT=$(abspath $<) ECO_CELLS=$(abspath $(ECO_BUILD)/map/cells.tcl) \
+	  ECO_NETS=$(abspath $(ECO_ROUTE)/routed_nets.tcl) ECO_PICTURE=$(abspath $@) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit $(ECO_DIR)/picture.tcl > $(@D)/picture.log 2>&1 || { tail -5 $(@D)/picture.log; exit 1; }
+eco-picture: $(ECO_BUILD)/check/eco.png

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ECO route rounds: the changed nets routed with every other net held, written back into the
-# patched database and checked there against the base; where a marker that the base lacks names a
-# held net beside a routed one, the held net is taken up too and the round repeats
+# patched database and checked there against the base; the nets at each marker that the base
+# lacks are taken up and routed again in the next round, with every other net held
 
 import argparse
 import hashlib
@@ -95,28 +95,39 @@ def main():
                 digest.update(block)
     stamp = digest.hexdigest()
 
+    # The first round routes the changed nets on the patched base. Each later round starts from
+    # the one before, takes up only the nets at its new markers and holds all the rest, the
+    # routes of earlier rounds too.
+    current_odb = os.path.abspath(arguments.patched)
+    current_def = patched_def
+    to_route = set(changed)
     for round_number in range(1, arguments.rounds + 1):
+        if round_number > 1:
+            stamp = hashlib.sha256((stamp + json.dumps(sorted(to_route))).encode()).hexdigest()
         folder = os.path.abspath(os.path.join(arguments.folder, 'round%d' % round_number))
         outcome = os.path.join(folder, 'outcome.json')
-        if os.path.exists(outcome):
+        if os.path.exists(outcome) and os.path.exists(os.path.join(folder, 'eco.odb')):
             earlier = json.load(open(outcome))
-            if earlier['stamp'] == stamp and earlier['nets'] == sorted(routed):
+            if earlier['stamp'] == stamp and earlier['nets'] == sorted(to_route):
                 found = earlier['found']
                 print('[INFO ECO-4] round %d: read back from an earlier run, %d markers between nets' % (round_number, len(found)))
+                current_odb = os.path.join(folder, 'eco.odb')
+                current_def = os.path.join(folder, 'eco.def')
                 if not found:
                     finish(arguments.folder, folder, routed, changed)
                     return
-                routed |= take_up(found, routed, round_number)
+                to_route = take_up(found, round_number)
+                routed |= to_route
                 continue
         shutil.rmtree(folder, ignore_errors=True)
         os.makedirs(folder, exist_ok=True)
         listing = os.path.join(folder, 'nets.tcl')
-        write_list(listing, routed)
+        write_list(listing, to_route)
         held = os.path.join(folder, 'held.def')
-        subprocess.run([sys.executable, hold.__file__, 'hold', '--input', patched_def, '--changes', listing,
+        subprocess.run([sys.executable, hold.__file__, 'hold', '--input', current_def, '--changes', listing,
                         '--lef', arguments.lef, '--output', held], check=True)
 
-        # Route of the routed set alone
+        # Route of this round's nets alone
         routed_def = os.path.join(folder, 'held_routed.def')
         status = run(arguments.command, os.path.join(scripts, 'eco_route.tcl'),
                      dict(os.environ, ECO_INPUT=held, ECO_OUTPUT=routed_def), os.path.join(folder, 'route.log'))
@@ -124,58 +135,64 @@ def main():
         if not os.path.exists(report) or not os.path.exists(routed_def):
             sys.exit('round %d: the router stopped without a result (%s)' % (round_number, os.path.join(folder, 'route.log')))
         found = markers(report)
-        print('[INFO ECO-4] round %d: %d nets routed, %d router markers' % (round_number, len(routed), len(found)))
+        print('[INFO ECO-4] round %d: %d nets routed, %d router markers' % (round_number, len(to_route), len(found)))
+        if found:
+            to_route = take_up(found, round_number) | to_route
+            routed |= to_route
+            continue
 
         # Routes written back, then the whole database checked around them
-        if not found:
-            wires = os.path.join(folder, 'wires.tcl')
-            subprocess.run([sys.executable, hold.__file__, 'encode', '--input', routed_def, '--changes', listing,
-                            '--output', wires], check=True)
-            spliced = os.path.join(folder, 'eco.odb')
-            if run(arguments.command, os.path.join(scripts, 'eco_splice.tcl'),
-                   dict(os.environ, ECO_INPUT=os.path.abspath(arguments.patched), ECO_WIRES=wires, ECO_OUTPUT=spliced),
-                   os.path.join(folder, 'splice.log')):
-                sys.exit('round %d: the routes did not go back into the database (%s)' % (round_number, os.path.join(folder, 'splice.log')))
-            checked = os.path.join(folder, 'check.rpt')
-            environment = dict(os.environ, ECO_INPUT=spliced, ECO_NETS=listing, ECO_OUTPUT=checked)
-            if run(arguments.command, os.path.join(scripts, 'eco_check.tcl'), environment, os.path.join(folder, 'check.log')):
-                sys.exit('round %d: the check did not run (%s)' % (round_number, os.path.join(folder, 'check.log')))
-            everything = list({key(marker, renamed): marker for marker in markers(checked)}.values())
+        wires = os.path.join(folder, 'wires.tcl')
+        subprocess.run([sys.executable, hold.__file__, 'encode', '--input', routed_def, '--changes', listing,
+                        '--output', wires], check=True)
+        spliced = os.path.join(folder, 'eco.odb')
+        if run(arguments.command, os.path.join(scripts, 'eco_splice.tcl'),
+               dict(os.environ, ECO_INPUT=current_odb, ECO_WIRES=wires, ECO_OUTPUT=spliced),
+               os.path.join(folder, 'splice.log')):
+            sys.exit('round %d: the routes did not go back into the database (%s)' % (round_number, os.path.join(folder, 'splice.log')))
+        checked = os.path.join(folder, 'check.rpt')
+        environment = dict(os.environ, ECO_INPUT=spliced, ECO_NETS=listing, ECO_OUTPUT=checked)
+        if run(arguments.command, os.path.join(scripts, 'eco_check.tcl'), environment, os.path.join(folder, 'check.log')):
+            sys.exit('round %d: the check did not run (%s)' % (round_number, os.path.join(folder, 'check.log')))
+        everything = list({key(marker, renamed): marker for marker in markers(checked)}.values())
 
-            # The base is checked on the squares with a marker, once for each square
-            squares = open(os.path.join(folder, 'check.squares')).read().split('} {')
-            wanted = sorted({square.strip('{} \n') for square in squares
-                             if any(in_square(marker, square.strip('{} \n')) for marker in everything)})
-            missing = [square for square in wanted if square not in base_markers]
-            if missing:
-                before = os.path.join(folder, 'check_base.rpt')
-                environment = dict(os.environ, ECO_INPUT=os.path.abspath(arguments.base), ECO_OUTPUT=before,
-                                   ECO_SQUARES=' '.join('{%s}' % square for square in missing))
-                if run(arguments.command, os.path.join(scripts, 'eco_check.tcl'), environment, os.path.join(folder, 'check_base.log')):
-                    sys.exit('round %d: the check of the base did not run (%s)' % (round_number, os.path.join(folder, 'check_base.log')))
+        # The base is checked on the squares with a marker, once for each square
+        squares = open(os.path.join(folder, 'check.squares')).read().split('} {')
+        wanted = sorted({square.strip('{} \n') for square in squares
+                         if any(in_square(marker, square.strip('{} \n')) for marker in everything)})
+        missing = [square for square in wanted if square not in base_markers]
+        if missing:
+            before = os.path.join(folder, 'check_base.rpt')
+            environment = dict(os.environ, ECO_INPUT=os.path.abspath(arguments.base), ECO_OUTPUT=before,
+                               ECO_SQUARES=' '.join('{%s}' % square for square in missing))
+            if run(arguments.command, os.path.join(scripts, 'eco_check.tcl'), environment, os.path.join(folder, 'check_base.log')):
+                sys.exit('round %d: the check of the base did not run (%s)' % (round_number, os.path.join(folder, 'check_base.log')))
+            for square in missing:
+                base_markers[square] = set()
+            for marker in markers(before):
                 for square in missing:
-                    base_markers[square] = set()
-                for marker in markers(before):
-                    for square in missing:
-                        if in_square(marker, square):
-                            base_markers[square].add(key(marker, renamed))
-            old = set().union(*base_markers.values()) if base_markers else set()
-            # A marker on one net alone is the router's own to mend, and the checker gives many
-            # on the untouched base (118 on the 16 squares of the rehearsal's first round), so
-            # only markers between two nets, or a net and a cell, count against the held route.
-            found = [marker for marker in everything if key(marker, renamed) not in old
-                     and len(marker['nets']) + len(marker['cells']) >= 2]
-            alone = [marker for marker in everything if key(marker, renamed) not in old and marker not in found]
-            for marker in alone:
-                print('  on one net, left to sign-off: %s: %s at %s' % (marker['type'], ', '.join(marker['nets']), marker['where']))
-            print('[INFO ECO-4] round %d: %d markers on %d squares around the routed nets, %d between nets and not in the base' %
-                  (round_number, len(everything), len(squares), len(found)))
-            with open(outcome, 'w') as handle:
-                json.dump({'stamp': stamp, 'nets': sorted(routed), 'found': found}, handle)
-            if not found:
-                finish(arguments.folder, folder, routed, changed)
-                return
-        routed |= take_up(found, routed, round_number)
+                    if in_square(marker, square):
+                        base_markers[square].add(key(marker, renamed))
+        old = set().union(*base_markers.values()) if base_markers else set()
+        # A marker on one net alone is the router's own to mend, and the checker gives many on
+        # the untouched base (118 on the 16 squares of the rehearsal's first round), so only
+        # markers between two nets, or a net and a cell, count against the held route.
+        found = [marker for marker in everything if key(marker, renamed) not in old
+                 and len(marker['nets']) + len(marker['cells']) >= 2]
+        alone = [marker for marker in everything if key(marker, renamed) not in old and marker not in found]
+        for marker in alone:
+            print('  on one net, left to sign-off: %s: %s at %s' % (marker['type'], ', '.join(marker['nets']), marker['where']))
+        print('[INFO ECO-4] round %d: %d markers on %d squares around the routed nets, %d between nets and not in the base' %
+              (round_number, len(everything), len(squares), len(found)))
+        with open(outcome, 'w') as handle:
+            json.dump({'stamp': stamp, 'nets': sorted(to_route), 'found': found}, handle)
+        current_odb = spliced
+        current_def = os.path.join(folder, 'eco.def')
+        if not found:
+            finish(arguments.folder, folder, routed, changed)
+            return
+        to_route = take_up(found, round_number)
+        routed |= to_route
     sys.exit('markers remain after %d rounds' % arguments.rounds)
 
 
@@ -187,17 +204,18 @@ def finish(top, folder, routed, changed):
     print('[INFO ECO-4] %d unchanged nets taken up and routed again: %s' % (len(taken), ', '.join(taken) or 'none'))
 
 
-def take_up(found, routed, round_number):
-    """Every held net that a marker names, clock nets too: the router keeps no spacing or
-    end-of-line rule against held wiring, so the marker would come back."""
+def take_up(found, round_number):
+    """Every signal net that a marker names, the routed one and the held one, clock nets too:
+    the router keeps no spacing or end-of-line rule against held wiring, so the marker would come
+    back if only the routed net moved."""
     blocking = set()
     for marker in found:
-        blocking.update(set(marker['nets']) - routed - SUPPLIES)
+        blocking.update(set(marker['nets']) - SUPPLIES)
         print('  %s: %s at %s' % (marker['type'], ', '.join(marker['nets'] + ['cell ' + cell for cell in marker['cells']]),
                                    marker['where']))
     if not blocking:
         sys.exit('round %d: no marker names a held signal net that could be taken up' % round_number)
-    print('[INFO ECO-4] round %d: held nets at the markers taken up: %s' % (round_number, ', '.join(sorted(blocking))))
+    print('[INFO ECO-4] round %d: nets at the markers taken up for the next round: %s' % (round_number, ', '.join(sorted(blocking))))
     return blocking
 
 
