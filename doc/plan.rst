@@ -512,6 +512,117 @@ routed, the west arm crosses the distributor's crowded channel and arrives about
 east arm, so the buffers below junction 2 take RVT or LVT after routing to even the pins out.
 Swapping the threshold voltage keeps each cell's footprint, and the routing stands.
 
+The top's own flops
+-------------------
+
+The top's 2,697 flops lie in the channels, and we clock each channel from its own tap rather than
+from one tree over the whole die. On the placement of release 1.0 they fall into the groups below.
+A stop's flops are held in its region, so the groups of the vertical channels do not move between
+runs, and the distributor and the configuration registers fill the west part of the central
+channel and the middle of the west strip.
+
+.. list-table:: The top's flops by channel (placement of release 1.0)
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Channel
+     - Flops
+     - Contents
+   * - west strip, south end and north end
+     - 36 and 36
+     - the monitor's status registers
+   * - west strip, middle
+     - 462
+     - stop 0, part of the distributor, the configuration and the reset registers
+   * - central channel, west of junction 2
+     - 525
+     - the distributor (59 of them where the central channel crosses the first vertical channel)
+   * - each vertical channel, south and north of the central channel
+     - 234 each
+     - stops 1, 2 and 3 to the south and stops 7, 6 and 5 to the north
+   * - east strip
+     - 234
+     - stop 4
+
+The trunk, the arms, the junctions and the column and leaf buffers of the tile pins stay as above,
+so each tile pin is fed from the column tap beside it in the central channel. The top's flops
+must be clocked a tile insertion after the tile pins (202.6 ps at SS, 121.3 ps at FF), and we
+build that delay where the flops' clock leaves the tile tree. Each junction drives a chain of LVT
+``BUFx4`` stages that ends in the flop tap of its side (``BUFx12f``, LVT). Junction 2 is one arm
+(88 ps at SS) ahead of junctions 1 and 3, so its chain has eight stages where theirs have five.
+The strips lie an arm beyond junctions 1 and 3, so their feeds leave a strip tap on the junction
+ahead of the chain, and the run out to the strip stands in for the chain's delay. Junctions 1
+and 3 each carry two column buffers, a strip tap and a chain, and junction 2 carries the two arms
+and a chain, so the tile pins on either side see the same loads.
+
+The tree stage splits each channel's flops into clusters where they leave a gap of more than
+20 um along the channel, which gives the status registers in the west strip's corners taps of
+their own. Each cluster's tap (``BUFx12f``, LVT) stands at the centre of its flops. Its feed
+leaves the flop tap (or, for a strip, the strip tap) of the nearest junction and runs along the
+central channel and then along the cluster's own channel, with a ``BUFx12f`` repeater at least
+every 48 um. Clusters of one strip share the run along the central channel, which ends in an entry
+buffer where the strip meets it. The tree builder then builds the leaves of every tap's net on its
+own, from LVT ``BUFx4``, ``BUFx8`` and ``BUFx12f``, so each tree lies inside its cluster's box and
+every buffer stands in the channel of its loads. Clock buffers that stand in a stop's region or
+in a status region join that region's group, because the detailed placer keeps other cells out.
+
+Last, each tap is trimmed. A tap whose flops are late at SS before the trim first takes its feed
+from an earlier stage of its junction's chain. Buffers then go on its input one at a time, each of the size and Vt that
+leaves the larger of its two misses against the tiles' registers (at SS and at FF) smallest, and
+the tap itself then takes the size and Vt that leave it smallest. LVT is used on the flop side
+because the top's cells speed up more from SS to FF than the tile's tree does. The tile's tree
+reaches its registers at FF in 0.60 of its SS time, an unloaded RVT buffer in 0.45 to 0.49 and an
+LVT buffer in 0.50 to 0.55. A flop path of about 270 ps at SS beyond the junction, timed at SS
+alone, therefore ends about 9 ps early at FF, and the trim shares that out between the two corners.
+
+All clock nets are routed on M4 (across, in the central channel) and M5 (along the vertical
+channels and strips) alone, at default width and spacing, and the placement stages estimate clock
+wires with M4's resistance and capacitance across and M5's along. Estimated on M5 alone, the
+release's tree came out 10% light in capacitance on its horizontal runs, and its tile pins 11 to
+17 ps earlier than global route put them (a trial on the release's tree database). None of the
+top's clock nets crosses a tile, so global route has no detour to take.
+
+The expected arrivals at SS follow from stage delays measured by building this tree on the
+release's placed database in a trial session (M4 and M5 estimate).
+
+.. list-table:: Expected clock arrivals at SS
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Point
+     - Arrival (ps)
+     - Made up of
+   * - junction 2
+     - 201
+     - port driver and four trunk repeaters over 197 um
+   * - junctions 1 and 3
+     - 289
+     - an arm buffer and the junction over 96 um
+   * - tile pins
+     - 356
+     - column buffer over 48 um and the leaf buffer beside the pin
+   * - tiles' registers, the target of the top's flops
+     - 558
+     - tile pins plus 202.6 (at FF 204 + 121.3 = 325)
+   * - a vertical channel's flops before the trim
+     - about 540
+     - junction, five chain stages of 29, the flop tap (20), feed and tap (40), three stages of
+       leaves (about 75)
+   * - the west strip's flops before the trim
+     - about 490
+     - junction, the strip tap, the 96 um run and the entry buffer, the run along the strip, the
+       tap and the leaves
+
+The trims add about 20 to 90 ps, one to three buffers a tap. The tile pins stay within about
+3 ps of each other. Within a cluster of 234 flops the leaves spread by about 3 ps, and within
+the large clusters of the central channel and the west strip by about 10 ps. After the trim
+every tap's flops lie within about 5 ps of the tiles' registers at both corners, so the top's
+flops spread by about 20 ps, against about 110 ps for the stock tree. The port registers lie in the
+west strip and the west part of the central channel, and we expect them within about 10 ps of
+their mean at both corners (33.4 ps at FF in release 1.0). The tree stage and global route
+should read the same arrivals within a few ps, so global route's repair should add no more hold
+cells than the tree stage's.
+
 Port budgets
 ------------
 
@@ -610,6 +721,383 @@ pins only and leaves the clock gates' SE pins free, because with SE held at 1 on
 passes no clock edge through it, and the 2,048 deque entry flops of a tile would go untimed in
 shift. The flow's own SDC leaves ``scan_en`` free altogether, so the shift hold paths behind the
 gates get repaired during the flow.
+
+
+Spare cells
+===========
+
+Both levels carry spare cells from placement on, so that a late change to the logic can be made
+in the metal layers alone. The spares stand in clusters, on a grid over the tile's core and along
+every channel and edge strip of the fabric. A cluster holds one tie-low cell and twelve spare
+cells. Every input of a spare gate and the D pin of the spare flop are tied to the cluster's own
+tie cell, and every gate output is left open. A change therefore only rewires: an input leaves the
+tie net for its new signal, and an output is joined to its new load.
+
+.. list-table:: Spare cells (LVT at both levels)
+   :header-rows: 1
+   :widths: 16 22 14 12 12 12 12
+
+   * - Kind
+     - Instances
+     - Cell
+     - In a cluster
+     - Tile
+     - Fabric
+     - Area (um\ :sup:`2`)
+   * - inverter
+     - ``spare_inv_N``
+     - INVx1
+     - 1
+     - 16
+     - 47
+     - 0.044
+   * - NAND
+     - ``spare_nand2_N``
+     - NAND2x1
+     - 2
+     - 32
+     - 94
+     - 0.087
+   * - NOR
+     - ``spare_nor2_N``
+     - NOR2x1
+     - 1
+     - 16
+     - 47
+     - 0.087
+   * - AOI
+     - ``spare_aoi21_N``
+     - AOI21x1
+     - 1
+     - 16
+     - 47
+     - 0.117
+   * - OAI
+     - ``spare_oai21_N``
+     - OAI21x1
+     - 1
+     - 16
+     - 47
+     - 0.117
+   * - XOR
+     - ``spare_xor2_N``
+     - XOR2x1
+     - 2
+     - 32
+     - 94
+     - 0.175
+   * - mux
+     - ``spare_ao22_N``
+     - AO22x1
+     - 1
+     - 16
+     - 47
+     - 0.131
+   * - small buffer
+     - ``spare_bufx2_N``
+     - BUFx2
+     - 1
+     - 16
+     - 47
+     - 0.073
+   * - large buffer
+     - ``spare_bufx4_N``
+     - BUFx4
+     - 1
+     - 16
+     - 47
+     - 0.102
+   * - scan flop
+     - ``spare_sdfh_N``
+     - SDFHx1
+     - 1
+     - 16
+     - 47
+     - 0.365
+   * - tie-low
+     - ``spare_tielo_N``
+     - TIELOx1
+     - 1
+     - 16
+     - 47
+     - 0.044
+   * - cluster
+     -
+     -
+     - 13 cells
+     - 16 clusters
+     - 47 clusters
+     - 1.604
+
+The kit has no mux cell, so a 2:1 mux is the AO22 with the select on one AND pair and its inverse
+(from the cluster's inverter or from a net that already carries it) on the other. The spares are
+LVT, the faster of the two flavours that synthesis maps to, because a metal-only change cannot
+change a cell's Vt later. They hold no SLVT, so they leave the SLVT share as it is.
+
+Names
+-----
+
+N counts each kind over the level in cluster order, so cluster s holds ``spare_KIND_s`` of a kind
+with one cell in a cluster and ``spare_KIND_2s`` and ``spare_KIND_2s+1`` of a kind with two. Its
+tie cell is ``spare_tielo_s`` and drives the net ``spare_tielo_s_net``. Tile clusters are numbered
+row by row from the south-west corner of the core, four to a row. Fabric clusters are numbered
+channel by channel: first the vertical channels from west to east (the west strip is the first and
+the east strip the last), each from south to north, then the central channel's four segments from
+west to east, each from west to east. The placement stage of each level prints the count, and the
+spare check lists every cluster against this order.
+
+Contents of a cluster
+---------------------
+
+A cluster is sized from the changes that we can foresee in the units where a late fix is most
+likely: the deque and its arbiter, the push port, the thief, the steal engine's filter and the ring
+port in the tile, and the ring stop, the distributor, the configuration decoder and the idle
+detector in the fabric. Each change below is written as the cells that one copy of it needs. A
+change to a unit that is repeated is made in every copy, four times in a tile for the per-core
+units and eight times in the fabric for a ring stop.
+
+.. list-table:: Small changes to the tile
+   :header-rows: 1
+   :widths: 6 24 46 16 8
+
+   * - Id
+     - Unit
+     - Change
+     - Cells a copy
+     - Copies
+   * - T1
+     - ``wsf_take_steal_arbiter``
+     - a steal is refused at count two as well when a take is requested, so the core keeps two
+     - OAI21, NAND2, INV
+     - 4
+   * - T2
+     - ``wsf_push_port``
+     - a distributor push waits one cycle after a core push was refused, from a flop that holds
+       the refusal
+     - SDFH, NOR2, INV
+     - 4
+   * - T3
+     - ``wsf_thief``
+     - the probe condition counts the kept slot too, so the threshold compare takes a carry into
+       its lowest bit
+     - 2 XOR2, 2 NAND2, AOI21
+     - 4
+   * - T4
+     - ``wsf_steal_engine``
+     - the filter also refuses a tail whose flow ID has its top bit set while a new configuration
+       bit is on (one term for each deque)
+     - AOI21, NAND2
+     - 4
+   * - T5
+     - ``wsf_tile_config``
+     - the configuration bit of T4: register, write decode and load mux
+     - SDFH, AO22, NOR2, INV
+     - 1
+   * - T6
+     - ``wsf_ring_port``
+     - the answer queue reports room only with two entries free
+     - NAND2, NOR2
+     - 1
+   * - T7
+     - ``wsf_deque``
+     - the tail atomic flag is cleared when a push meets the steal of the last entry
+     - AOI21, INV
+     - 4
+   * - T8
+     - any
+     - a net that a change lengthens is buffered
+     - BUFx2 or BUFx4
+     - one for each copy above
+
+.. list-table:: Small changes to the fabric top
+   :header-rows: 1
+   :widths: 6 24 46 16 8
+
+   * - Id
+     - Unit
+     - Change
+     - Cells a copy
+     - Copies
+   * - F1
+     - ``wsf_ring_stop``
+     - a stop marks a slot after 12 cycles of waiting instead of 16
+     - AOI21, INV
+     - 8
+   * - F2
+     - ``wsf_ring_stop``
+     - a stop's mark is released as well when its own flit enters another stop's marked slot
+     - NOR2, OAI21
+     - 8
+   * - F3
+     - ``wsf_ingress_distributor``
+     - the flow hash folds two more flow ID bits
+     - 2 XOR2
+     - 1
+   * - F4
+     - ``wsf_ingress_distributor``
+     - a tile's credit count keeps one receive FIFO entry in reserve
+     - NAND2, NOR2
+     - 8
+   * - F5
+     - ``wsf_config_decoder``
+     - a new fabric-top register bit: register, write decode and load mux
+     - SDFH, AO22, NOR2, INV
+     - 1
+   * - F6
+     - ``wsf_idle_detector``
+     - the quiet window grows from 16 to 32 cycles, one more counter bit
+     - SDFH, XOR2, NAND2, INV
+     - 1
+   * - F7
+     - ``wsf_ring_stop`` (stop 0)
+     - the configuration priority passes after every configuration flit
+     - XOR2, AOI21
+     - 1
+   * - F8
+     - any
+     - a net that a change lengthens is buffered
+     - BUFx2 or BUFx4
+     - one for each copy above
+
+A cluster holds, of each kind, the most that one copy of any change needs: two NAND2 (T3), two
+XOR2 (T3, F3) and one of every other kind. One copy of any change is then made from a single
+cluster, within the reach below. The buffers come in two sizes, because a change that moves a
+load across a channel of the fabric needs more than a BUFx2. The whole of either list, made in one
+ECO, fits in what the level holds:
+
+.. list-table:: Cells that each whole list needs, against those placed
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Kind
+     - Tile list
+     - Tile placed
+     - Fabric list
+     - Fabric placed
+   * - INV
+     - 13
+     - 16
+     - 10
+     - 47
+   * - NAND2
+     - 17
+     - 32
+     - 9
+     - 94
+   * - NOR2
+     - 6
+     - 16
+     - 17
+     - 47
+   * - AOI21
+     - 12
+     - 16
+     - 9
+     - 47
+   * - OAI21
+     - 4
+     - 16
+     - 8
+     - 47
+   * - XOR2
+     - 8
+     - 32
+     - 4
+     - 94
+   * - AO22
+     - 1
+     - 16
+     - 1
+     - 47
+   * - BUFx2 and BUFx4
+     - 22
+     - 32
+     - 28
+     - 94
+   * - SDFH
+     - 5
+     - 16
+     - 2
+     - 47
+
+The count of clusters comes from the reach, not from the list, and it leaves most kinds well
+above what the list needs. Note that a used spare flop gives only QN, like every scan flop of the
+kit, so a change that takes one either uses the inverted value or spends an inverter.
+
+Reach and pitch
+---------------
+
+A spare gate that lies d um from the net that it joins adds about 2d um of wire, out and back. At
+SS an LVT NAND2x1 driving an INVx1 takes 22 ps unloaded, 42 ps with 20 um of wire and 61 ps with
+40 um (the platform's wire RC, 0.17 fF/um), so each micron of detour costs about 1 ps. In the
+release 1.0 tile at SS, 96.7% of the 26,179 gate outputs in the units of the list have 100 ps of
+setup slack or more, and 1.1% have less than 60 ps (``flow/tile/unit_slack.tcl`` on the final
+database and its extraction). We therefore allow a change about 60 ps for one spare gate and its
+detour: about 20 ps for the gate and at most 44 um of wire. Every point of the tile's core and of
+the fabric's channels and edge strips must lie within 22 um of a cluster's centre, counted along x
+and y.
+
+The tile's clusters stand in the centres of the squares of a grid over the core, at most 20.4 um
+on a side (``TILE_SPARE_PITCH``). The 81.54 um core takes four squares of 20.39 um each way, so
+16 clusters, and the farthest point of a square is 20.4 um from its centre, which leaves 1.6 um
+for legalization. Each deque column holds the four clusters of one grid column, so a change to a
+per-core unit finds its four copies' spares under its own lanes.
+
+A fabric channel is 12 um wide, so its centre line is at most 6 um from any point of it, and
+clusters along that line at most 28.8 um apart (``FABRIC_SPARE_PITCH``) keep every point within
+6 + 14.4 = 20.4 um. The five vertical channels (the two edge strips and the three channels
+between tile columns) run the core's height of 188.46 um and take seven clusters each, 26.9 um
+apart. The central channel is taken in four segments over the tile columns, 83.7 um long, with
+three clusters each, 27.9 um apart. That makes 47 clusters. Each arm of ring stops 1 to 3 and 5
+to 7 holds one cluster, and the cluster where its channel crosses the central channel stands at
+the arm's end. Stop 0's fence in the west strip holds one and has one more at each end, and the
+strip's other four serve the distributor, the decoder and the idle detector.
+
+The north and south margins between the tile rows and the die edges hold only the core port
+buffers, whose nets run straight from a port to a tile pin, and get no clusters. A point in a
+margin halfway along a tile lies up to 61 um from a cluster.
+
+Placement, clock and scan
+-------------------------
+
+The clusters are added by each level's placement stage after global placement, so that they take
+no part in it, and the legalization that follows settles them on the rows near their sites. A
+cluster whose site lies inside a placement fence (a ring stop's or a status register group's in
+the fabric) joins the fence's group, because legalization keeps every other cell out of a fence
+and moved such clusters up to 21 um at first. The clusters are then held (FIRM), so no later
+stage moves them. The spare gates, the tie cells and the tie nets
+are dont_touch, so no repair sizes, buffers or removes them. The spare flops are not, because the
+tree builder stops on a dont_touch sink.
+
+Each spare flop is a clock sink like any other: in the tile it hangs on the clock port's net with
+the other free flops and gets its tree from the clock tree stage, and in the fabric it hangs on
+the tap of the top's own flops (``clk_top_net``), whose tree is built and delayed to the tiles'
+insertion. Its SE pin is on ``scan_en``, its D pin on the tie cell, and it joins a scan chain.
+
+We put the spare flops on the chains for two reasons. A spare flop that a change takes into use
+is then already scan-tested, and the change needs no new scan wiring, since its QN keeps driving
+the next SI. And an unused spare is tested by the shift itself, so a fault in it is found before
+an ECO relies on it. In the tile the chains are stitched by location after the spares are added,
+so each spare flop takes its place in the chain of its stripe like a functional flop, among dense
+neighbours, and the chains grow by four flops each (1,266 or 1,267). In the fabric the top's
+flops stand in a few places and the spares far from them, so a spare stitched among them by
+location followed a ring register over 41 um and slowed that register's path into a tile by
+64 ps. The fabric's spare flops therefore head the top's two chains instead, the lower half of
+them by y chain 32 and the upper half chain 33, each running east through every other spare and
+back west through the rest to the chain's first functional flop. Chains 32 and 33 grow to 1,371
+and 1,373 flops. The scan check traces every chain through its spares and fails on any scan flop
+that is on no chain, and the scan shift simulation shifts through them like any other flop.
+
+Note that odb refuses to disconnect a pin of a dont_touch instance (ODB-0370) or a pin on a
+dont_touch net (ODB-0372), so an ECO that takes a spare clears dont_touch on the spare and on its
+tie net first.
+
+The spare check (``make check-spares``) holds both levels to this section: every cluster complete
+and named in order, held within 5 um of its site, its inputs on its own tie, its gate
+outputs open, its flop clocked from ``clk``, on ``scan_en`` and stitched, and every point of the
+covered area within 22 um of a cluster. The tile's floorplan check holds the placed tile to the
+same in the landing checks, and counts the spares' planned area into the utilization at
+floorplan.
 
 
 Power grid and IR
@@ -743,8 +1231,8 @@ runs that cover the design review findings are named in the Juliet-WSF design re
    * - ``test=workload``
      - the power virus, prints ``push_rate`` and ``pop_rate``
    * - ``test=ring``
-     - eject and slot waits at a hot stop, a tile that reaches the ring only through its stop's
-       mark, configuration under load and under contention at stop 0, a broadcast followed at
+     - eject and slot waits at a hot stop, marks at three stops at once, a tile that reaches the
+       ring only through its stop's mark, configuration under load and under contention at stop 0, a broadcast followed at
        once by a unicast for tile 0, two answers reaching tile 2 in one cycle (one on each ring
        input), and a stolen answer that is the only descriptor in the fabric while it waits 24
        cycles for a slot, during which ``fabric_idle`` must stay low
@@ -811,6 +1299,9 @@ drive such traffic, and again from the start of every drain.
      - 47
    * - a flit taken by a stop, until it is on its destination's ring input
      - 9
+   * - a single probe of the ring run's three-marks case, from the take of its core's last
+       descriptor to the stolen descriptor on ``core_pop_data``
+     - 140
    * - ``fabric_idle`` rising after the last descriptor is drained
      - 60
 
@@ -827,7 +1318,8 @@ and the decoder's flit. Besides the waits, it checks these rules:
   otherwise, and a tile receives its configuration flits in the order stop 0 took them,
 * no ring input carries reservation bits, and a tile never holds two configuration flits in one
   cycle,
-* a slot marked by stop h reaches h empty or with a flit for tile h, no stop's ring register holds
+* a stop marks only a flit that carries no mark, a slot marked by stop h reaches h empty or with
+  a flit for tile h, no stop's ring register holds
   a unicast for that stop's own tile, and stop 0's holds a broadcast only in the cycle after the
   decoder's broadcast entered,
 * when tile 7 and the decoder can both enter stop 0's neighbour register or an empty unmarked
@@ -836,7 +1328,21 @@ and the decoder's flit. Besides the waits, it checks these rules:
 
 The monitor also prints how many stops held a mark at once and how often two probes or two
 answers reached one tile in the same cycle, which are the cases the ring model reaches with marks
-at three stops and with both ring inputs in use.
+at three stops and with both ring inputs in use. It fails the ring run if no cycle of the
+three-marks case has three stops holding a mark.
+
+The three-marks case fills the links from stop 4 round to stop 0. Tiles 1 to 3 probe tile 0 and
+tile 0 probes tile 3, all of them empty, so these links carry a probe or a refusal for tile 0 in
+every cycle. One core each of tiles 4, 5 and 6 then sends a single probe (to tiles 7, 7 and 5,
+which hold work), and each enters at its stop only through that stop's mark. The three probes are
+sent in five rounds, tile 6's 0 to 4 cycles after the other two, so that in some rounds the first
+flits to pass stop 7 after tile 6's probe has waited 16 cycles are those that stops 5 and 6 have
+just marked. Stop 7 must let them pass (interface specification, section One ring slot, rule 5).
+Each probe's steal takes 14 cycles uncontended and at most 31 more at its stop, and tile 7, which
+answers two of them, can serve one answer a cycle late and hold it 47 cycles at stop 0 behind the
+other, besides its own 47, so each stolen descriptor must arrive within 140 cycles. The case runs
+just before the mark case below, and a stop that had lost its mark to another stop would hold a
+mark that never comes back and could not mark again, which that case shows at stop 6.
 
 The ring run also checks that a tile whose only way onto the ring is its stop's mark still gets
 work. Tiles 1 to 4 probe tile 7, which holds nothing and refuses one probe a cycle, so the link

@@ -17,13 +17,15 @@ picture where the layout was the subject.
        tree, global-route congestion, routed tile, first whole sign-off run, closure, repeatability
    * - ``wsf_fabric/``
      - placement on the real tile abstract, clock tree, routing, closure, planned ring links, the
-       top tree's branch buffers and global route's hold cells
+       top tree's branch buffers and global route's hold cells, the planned clock of the top's flops
    * - ``bench/``
-     - steal saturation and the virus figures, the ring change that closed the steal rate
+     - steal saturation and the virus figures, the ring change that closed the steal rate, the
+       slot mark taken over at stop 7
    * - ``model/``
      - the protocol models and what they found
 
 ``release-1.0.rst`` is the record of release 1.0's run: the clean-checkout ``make signoff``, the
-hand-off and the release runs of both levels.
+hand-off and the release runs of both levels. ``release-1.0.1.rst`` is that of release 1.0.1, the
+same layout with hand-off views that are safe for hold.
 
 ``signoff.csv`` holds the figures of the sign-off runs that were recorded with ``--record``.

@@ -85,3 +85,16 @@ fabric-route-17,wsf_fabric,route,,,,0,0 (clean at the 7th iteration; 271701 um o
 tile-final-10,wsf_tile,final,11.6,0,14.5,0,0,7006,ef632ad (release 1.0: clean clone; one make signoff; SIGNOFF PASS; same layout as the clean clone of 514480d)
 fabric-final-8,wsf_fabric,final,19.3,0,8.8,0,0 (8 iterations),74839,ef632ad (release 1.0: clean clone; one make signoff; SIGNOFF PASS; same logs as fabric-final-7)
 fabric-final-9,wsf_fabric,final,17.2,0,1.5,0,0,74839,514480d tile; flow of ef632ad with clock_move.tcl sourced in the tree stage (trial; sign-off passes all but the record comparison; project checks not run)
+fabric-groute-11,wsf_fabric,groute,0.2,0.0,18.3,0,,74839,e0dce18 on the tile of release 1.0 (planned clock run 1; 458+32 hold cells; taps of junction 1 trimmed on a feed without its wire; 4 threads)
+fabric-cts-6,wsf_fabric,cts,,,,,,74839,2e181fb on the tile of release 1.0 (planned clock run 2; stopped in the trims; central cluster 13.9 ps late at SS before any trim)
+fabric-groute-12,wsf_fabric,groute,4.7,0.0,19.3,0,,74839,e7e4bd6 on the tile of release 1.0 (planned clock run 3; 686+26 hold cells; port-register skew 6.1 ps at FF at global route; 4 threads)
+fabric-route-18,wsf_fabric,route,,,,0,0 (clean at the 7th iteration; 262224 um of wire),74839,e7e4bd6 on the tile of release 1.0 (planned clock run 3 of record 17; 4 threads)
+fabric-eco-8,wsf_fabric,eco,12.8,0,13.5,0,0 (15 Vt swaps; no cell added; routed wires kept),74839,e7e4bd6 on the tile of release 1.0 (planned clock run 3 of record 17; 4 threads)
+tile-place-10,wsf_tile,place,24.9,0,15.8,,,7006,0e3d27f (spare cells: 16 clusters of 13 cells; same figures as release 1.0)
+tile-groute-5,wsf_tile,groute,10.0,0,18.0,0,,7006,0e3d27f (spare cells)
+tile-final-11,wsf_tile,final,3.0,0,14.7,0,0 (8 iterations; ECO 6 cells and 8 iterations),7006,fd52afe (spare cells without supplies: sign-off grid failed and ir could not run)
+tile-route-10,wsf_tile,route,-14.6,-34.7,11.0,0,0 (8 iterations),7006,0e3d27f (spare cells; extracted before the ECO)
+tile-final-12,wsf_tile,final,3.0,0,14.7,0,0 (ECO 6 cells; 8 iterations from the guides),7006,0e3d27f (spare cells; sign-off timing and layout groups pass)
+fabric-place-6,wsf_fabric,place,-6.5,-6.5,29.2,,,74839,0e3d27f on the tile of 0e3d27f (spare cells: 47 clusters; 4 threads)
+fabric-cts-7,wsf_fabric,cts,-12.0,-12.0,5.0,,,74839,0e3d27f on the tile of 0e3d27f (spare cells; 1760 hold cells)
+fabric-groute-13,wsf_fabric,groute,-5.3,-16.8,20.0,0,,74839,0e3d27f on the tile of 0e3d27f (spare cells; 1760+76 hold cells)
