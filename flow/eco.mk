@@ -260,7 +260,7 @@ $(ECO_BUILD)/check/timing.log: $(ECO_ROUTE)/eco.odb $(ECO_DIR)/timing.tcl
 	  ECO_CHANGES_CELLS=$(abspath $(ECO_BUILD)/map/cells.tcl) ECO_OUTPUT=$(abspath $(@D))/eco.spef FLOW_HOME=$(FLOW_HOME) \
 	  $(ECO_OPENROAD) $(ECO_DIR)/timing.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
 	mv $@.new $@
-	@grep '^\[INFO ECO' $@
+	@grep -E '^\[INFO ECO|^worst slack' $@
 eco-timing: $(ECO_BUILD)/check/timing.log
 
 # Layout picture for the record

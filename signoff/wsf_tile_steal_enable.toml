@@ -10,13 +10,18 @@ odb = "build/eco/wsf_tile_steal_enable/route/eco.odb"
 gds = "build/eco/wsf_tile_steal_enable/route/eco.gds"
 
 # Metal only: every cell of the routed base where it was, and the pins and outline as they were.
-# A spare flop taken into use bears its register's name, so placement sees it removed and a cell
-# added, and the count of cells added and removed is left to base_layers.
+# A spare flop taken into use keeps its name, and equiv pairs it with its register.
 [frozen]
 start = "build/eco/wsf_tile_steal_enable/base/6_final.odb"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
-except = ["spare_sdfh_*"]
-reason = "a spare flop taken into use is renamed to the register it holds, so that the equivalence proof pairs them; base_layers shows it in its place"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
 
 [[goal]]
 figure = "cells_moved"

@@ -39,15 +39,6 @@ proc eco_connect {inst pin net} {
   $iterm connect $target
 }
 
-proc eco_rename {inst name} {
-  global eco_names renamed
-  set cell [eco_find Inst $inst]
-  eco_release $cell
-  $cell rename $name
-  dict set eco_names [list Inst [string map {\\ {}} $name]] $cell
-  dict set renamed $name $inst
-}
-
 proc eco_disconnect {inst pin} {
   set cell [eco_find Inst $inst]
   eco_release $cell
@@ -65,7 +56,6 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-set renamed {}
 source $::env(ECO_CHANGES)
 foreach name $eco_cells {
   set inst [eco_find Inst $name]
@@ -83,7 +73,6 @@ puts "\[INFO ECO-3\] [llength $nets] nets to route: [join [lmap net $nets { $net
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists renamed] && [dict exists $renamed $name]} { set name [dict get $renamed $name] }
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} { incr moved }
 }

@@ -34,19 +34,8 @@ def markers(path):
     return found
 
 
-def key(marker, renamed):
-    cells = tuple(sorted(renamed.get(cell, cell) for cell in marker['cells']))
-    return (marker['type'], marker['where'], tuple(sorted(marker['nets'])), cells)
-
-
-def renames(path):
-    """Spare flops renamed by the change list, by their new names."""
-    found = {}
-    for line in open(path):
-        match = re.match(r'^eco_rename \{(.*)\} \{(.*)\}$', line.strip())
-        if match:
-            found[match.group(2).replace('\\', '')] = match.group(1).replace('\\', '')
-    return found
+def key(marker):
+    return (marker['type'], marker['where'], tuple(sorted(marker['nets'])), tuple(sorted(marker['cells'])))
 
 
 def in_square(marker, square, step=15.0):
@@ -83,7 +72,6 @@ def main():
     scripts = os.path.dirname(os.path.abspath(__file__))
     patched_def = os.path.splitext(arguments.patched)[0] + '.def'
     changed = hold.touched_nets(arguments.changes)
-    renamed = renames(arguments.changes)
     routed = set(changed)
     base_markers = {}
 
@@ -96,8 +84,10 @@ def main():
     stamp = digest.hexdigest()
 
     # The first round routes the changed nets on the patched base. Each later round starts from
-    # the one before, takes up only the nets at its new markers and holds all the rest, the
-    # routes of earlier rounds too.
+    # the one before and routes the nets at its markers together with those of the rounds since
+    # the first, holding all the rest. A pair of nets at a marker is then never split again: with
+    # only the nets of the last markers taken up, the same two corner-spacing markers came back
+    # every other round.
     current_odb = os.path.abspath(arguments.patched)
     current_def = patched_def
     to_route = set(changed)
@@ -116,7 +106,7 @@ def main():
                 if not found:
                     finish(arguments.folder, folder, routed, changed)
                     return
-                to_route = take_up(found, round_number)
+                to_route = take_up(found, round_number) | (to_route if round_number > 1 else set())
                 routed |= to_route
                 continue
         shutil.rmtree(folder, ignore_errors=True)
@@ -154,7 +144,7 @@ def main():
         environment = dict(os.environ, ECO_INPUT=spliced, ECO_NETS=listing, ECO_OUTPUT=checked)
         if run(arguments.command, os.path.join(scripts, 'eco_check.tcl'), environment, os.path.join(folder, 'check.log')):
             sys.exit('round %d: the check did not run (%s)' % (round_number, os.path.join(folder, 'check.log')))
-        everything = list({key(marker, renamed): marker for marker in markers(checked)}.values())
+        everything = list({key(marker): marker for marker in markers(checked)}.values())
 
         # The base is checked on the squares with a marker, once for each square
         squares = open(os.path.join(folder, 'check.squares')).read().split('} {')
@@ -172,14 +162,14 @@ def main():
             for marker in markers(before):
                 for square in missing:
                     if in_square(marker, square):
-                        base_markers[square].add(key(marker, renamed))
+                        base_markers[square].add(key(marker))
         old = set().union(*base_markers.values()) if base_markers else set()
         # A marker on one net alone is the router's own to mend, and the checker gives many on
         # the untouched base (118 on the 16 squares of the rehearsal's first round), so only
         # markers between two nets, or a net and a cell, count against the held route.
-        found = [marker for marker in everything if key(marker, renamed) not in old
+        found = [marker for marker in everything if key(marker) not in old
                  and len(marker['nets']) + len(marker['cells']) >= 2]
-        alone = [marker for marker in everything if key(marker, renamed) not in old and marker not in found]
+        alone = [marker for marker in everything if key(marker) not in old and marker not in found]
         for marker in alone:
             print('  on one net, left to sign-off: %s: %s at %s' % (marker['type'], ', '.join(marker['nets']), marker['where']))
         print('[INFO ECO-4] round %d: %d markers on %d squares around the routed nets, %d between nets and not in the base' %
@@ -191,7 +181,7 @@ def main():
         if not found:
             finish(arguments.folder, folder, routed, changed)
             return
-        to_route = take_up(found, round_number)
+        to_route = take_up(found, round_number) | (to_route if round_number > 1 else set())
         routed |= to_route
     sys.exit('markers remain after %d rounds' % arguments.rounds)
 

@@ -12,7 +12,8 @@ write_spef $spef
 foreach corner $corners {
   read_spef -corner $corner $spef
 }
-puts "\[INFO ECO-8\] worst setup slack [format %.1f [sta::worst_slack_cmd max]] ps, worst hold slack [format %.1f [sta::worst_slack_cmd min]] ps"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 report_tns -digits 1
 source $::env(ECO_ROOT)/flow/eco/names.tcl
 eco_index
