@@ -1410,11 +1410,21 @@ nearest the inputs are the rectification points, and a trial simulation of the b
 values must make every endpoint agree. For each point the mapper tries, cheapest first, one gate on
 one input pin of the net's driver, one gate after the driver, and the changed netlist's own cone.
 Inputs of the patch are nets of the base with the wanted values, nearest the spare that uses them,
-and never a net behind a rectification point. Of patches of equal size it takes the one that keeps
-the most setup slack on the base's own timing, which is estimated as 35 ps for each gate added.
-Yosys and ABC map the patch onto a Liberty file of the spare kinds alone. Before anything is routed,
-the base with the changes is simulated again and must agree with the changed netlist at every
+and never a net behind a rectification point. The setup slack that a patch leaves is estimated on
+the base's own timing as 35 ps less for each gate added, and a patch that leaves under 15 ps is
+taken only if no other is left. Among the rest a gate costs one and every 100 ps of slack kept
+saves one, so that a shared gate on a tight path loses to a gate of its own on a slack one. In the
+tile's rehearsal one AND2 shared by the four request pins missed setup by 10.3 ps at SS, while
+request 3 could take its own gate on another input of its AND3 with over 200 ps to spare. Yosys
+and ABC map the patch onto a Liberty file of the spare kinds alone. Before anything is routed, the
+base with the changes is simulated again and must agree with the changed netlist at every
 endpoint.
+
+A new register takes the nearest spare flop that is clocked from the register's own clock source,
+since a spare flop on a deque's gated clock passes the mapper's simulation, which is cut at flops,
+and fails in the gate-level runs. The spare keeps its name. The sign-off's equivalence check pairs
+it with the register by its next state, while a renamed cell would count as one removed and one
+added in the frozen comparison.
 
 The router is given the changed nets alone. In its own incremental mode it takes every net of
 each region again and needs pin access for all of them with every wire in place, which it did not
@@ -1422,9 +1432,11 @@ find (the run record of the rehearsal), so the route runs in a scratch session r
 patched DEF in which every other net is special wiring. The router leaves that wiring alone but
 keeps no spacing, corner or end-of-line rule against it. Each round's routes are therefore written
 back into the patched database and checked with the router's checker on 15 um squares around the
-routed nets, and a marker between two nets that the base does not have takes the held net that it
-names up for the next round, for ten rounds at most. This is the only way that a net other than
-the changed ones is routed again, and the wire check lists such nets. A round whose inputs are
+routed nets. A marker between two nets that the base does not have takes both nets up for the next
+round, which starts from the last one and routes them again together with every net taken up since
+the first round, for ten rounds at most. Two nets that met at a marker are so never split between
+routed and held again. This is the only way that a net other than the changed ones is routed
+again, and the wire check lists such nets. A round whose inputs are
 those of an earlier run is read back. No cell is placed, moved or removed, and the stage stops if
 any cell differs from the base.
 
@@ -1434,3 +1446,9 @@ both implants, SDT, LIG, LISD, V0, the Vt and SRAM marker layers and the cell bo
 compares every cell placement and every cell's own layout, so the cells' M1 and pins are covered
 as well. The stream's via cells hold only cuts and metal and count with the wiring, whose changes
 are counted but allowed.
+
+The ECO's own sign-off configuration includes the level's limits and settings and names the
+patched copy's design description, its synthesis and the routed ECO. Its ``[frozen]`` table keeps
+the base layers, the placement, the pins, their order and the outline of the copied base, and its
+goals allow no cell to be added, removed, moved or resized. For the fabric the tile macro is the
+tile that the base holds, with the views copied beside the base.

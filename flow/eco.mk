@@ -75,10 +75,12 @@ $(ECO_BENCH)/bench.log: $(ECO_BENCH)/Vwsf_fabric_tb
 	[ $$failed = 0 ] && mv $@.new $@
 eco-bench: $(ECO_BENCH)/bench.log
 
-# Synthesis of the patched sources, the level's own way
+# Synthesis of the patched sources, the level's own way. The patched RTL is hashed as it stands
+# when make starts, and on a first run there is no key to compare.
+ECO_RTL := $(wildcard $(ECO_BUILD)/src/rtl/*.v)
 ifeq ($(ECO_LEVEL),wsf_tile)
 ECO_SYNTH_ORFS := $(abspath $(ECO_BUILD))/orfs
-$(eval $(call eco_key,synth,$(ECO_BUILD)/src/design.json $(TILE_COMMON),$(foreach v,$(TILE_SETTINGS),$(v)=$($(v)))))
+$(eval $(call eco_key,synth,$(ECO_BUILD)/src/design.json $(ECO_RTL) $(TILE_COMMON),$(foreach v,$(TILE_SETTINGS),$(v)=$($(v)))))
 $(ECO_BUILD)/synth/1_synth.v: $(ECO_BUILD)/synth.key
 	rm -rf $(ECO_SYNTH_ORFS)
 	mkdir -p $(@D)
@@ -100,7 +102,7 @@ endif
 ifeq ($(ECO_LEVEL),wsf_fabric)
 # The fabric's configuration takes its RTL and constraints from PROJECT_ROOT, here the copy
 ECO_SYNTH_ORFS := $(abspath $(ECO_BUILD))/orfs
-$(eval $(call eco_key,synth,$(ECO_BUILD)/src/design.json $(FABRIC_FLOW)/config.mk,$(FABRIC_DONT_USE)))
+$(eval $(call eco_key,synth,$(ECO_BUILD)/src/design.json $(ECO_RTL) $(FABRIC_FLOW)/config.mk,$(FABRIC_DONT_USE)))
 $(ECO_BUILD)/synth/1_synth.v: $(ECO_BUILD)/synth.key
 	rm -rf $(ECO_SYNTH_ORFS)
 	mkdir -p $(@D)
