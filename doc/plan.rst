@@ -1432,13 +1432,17 @@ find (the run record of the rehearsal), so the route runs in a scratch session r
 patched DEF in which every other net is special wiring. The router leaves that wiring alone but
 keeps no spacing, corner or end-of-line rule against it. Each round's routes are therefore written
 back into the patched database and checked with the router's checker on 15 um squares around the
-routed nets. A marker between two nets that the base does not have takes both nets up for the next
-round, which starts from the last one and routes them again together with every net taken up since
-the first round, for ten rounds at most. Two nets that met at a marker are so never split between
-routed and held again. This is the only way that a net other than the changed ones is routed
-again, and the wire check lists such nets. A round whose inputs are
-those of an earlier run is read back. No cell is placed, moved or removed, and the stage stops if
-any cell differs from the base.
+routed nets. A marker between two nets that the base does not have sends the net that a round has
+already routed back to the router in the next round, which starts from the last one, with a small
+routing blockage around the marker on its layer (the marker's box widened by 50 nm) so that the
+net cannot take the same place again. The blockages exist only in the scratch session, and they
+stay for every later round. On M2, where the router reaches the cells' M1 pins, a blockage shorted
+the net that needed the place, so both nets of an M2 marker are routed again instead, and a
+blockage that the router reports a short against is dropped for the same treatment. The stage
+stops after ten rounds (``ECO_ROUTE_ROUNDS``) if markers remain. Held nets routed again on M2 are
+the only nets other than the changed ones that the stage routes again, and the wire check lists
+them. A round whose inputs are those of an earlier run is read back. No cell is placed, moved or
+removed, and the stage stops if any cell differs from the base.
 
 The base-layer check compares the two streams on the layers below M1 by
 name in the platform's layer properties: well, fin, gate and its dummy and cut layers, active,

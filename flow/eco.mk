@@ -51,10 +51,11 @@ eco-source: $(ECO_BUILD)/src/design.json
 
 # Every testbench run of make bench on the patched sources, the ring checks bound
 ECO_BENCH := $(ECO_BUILD)/bench
+ECO_BENCH_THREADS ?= 2
 $(ECO_BENCH)/Vwsf_fabric_tb: $(ECO_BUILD)/src/design.json
 	rm -rf $(ECO_BENCH)
 	mkdir -p $(ECO_BENCH)
-	cd $(ECO_BUILD)/src && verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	cd $(ECO_BUILD)/src && verilator --binary --timing -j $(ECO_BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
 	  --top-module wsf_fabric_tb -Mdir $(CURDIR)/$(ECO_BENCH) -o Vwsf_fabric_tb $(BENCH_CELLS) \
 	  $(filter-out rtl/wsf_monitor.v,$(patsubst $(ECO_BUILD)/src/%,%,$(wildcard $(ECO_BUILD)/src/rtl/*.v))) \
 	  views/wsf_monitor_model.v $(BENCH_SOURCES) $(BENCH_CHECKS) > $(CURDIR)/$(ECO_BENCH)/verilator.log 2>&1 \
@@ -246,9 +247,11 @@ $(ECO_BUILD)/check/fails.log: $(ECO_ROUTE)/eco.odb $(ECO_DIR)/plant.tcl $(ECO_DI
 eco-check-fails: $(ECO_BUILD)/check/fails.log
 
 # Sign-off on the ECO's own configuration and folder, its figures recorded in runs/signoff.csv
-ECO_SIGNOFF := build/signoff/$(ECO)
+ECO_SIGNOFF_wsf_tile := build/signoff/eco_tile
+ECO_SIGNOFF_wsf_fabric := build/signoff/eco_fabric
+ECO_SIGNOFF ?= $(ECO_SIGNOFF_$(ECO_LEVEL))
 eco-signoff: $(ECO_ROUTE)/eco.gds $(ECO_BUILD)/synth/1_synth.v $(ECO_BUILD)/src/design.json
-	signoff run signoff/$(ECO).toml -j 3 --record --out $(ECO_SIGNOFF) > build/eco/$(ECO).signoff.log 2>&1; status=$$?; \
+	signoff run signoff/$(ECO).toml -j $(ECO_THREADS) --record --out $(ECO_SIGNOFF) > build/eco/$(ECO).signoff.log 2>&1; status=$$?; \
 	  tail -60 build/eco/$(ECO).signoff.log; exit $$status
 
 # The whole rehearsal: the bench on the patched sources, the stage, its checks and their failing

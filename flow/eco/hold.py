@@ -178,9 +178,27 @@ def hold(arguments):
         for shape in shapes:
             text += '\n  + ' + shape
         held.append(text + ' ;\n')
+    # Blockages that keep a net routed again off the place of its earlier marker
+    extra = []
+    if arguments.blockages:
+        for line in open(arguments.blockages):
+            layer, x1, y1, x2, y2 = line.split()
+            extra.append('    - LAYER %s RECT ( %d %d ) ( %d %d ) ;\n' % (layer, *(round(float(value) * units) for value in (x1, y1, x2, y2))))
     out = []
     special_done = False
+    blockages_done = not extra
     for line in head:
+        match = re.match(r'^BLOCKAGES (\d+) ;', line.strip())
+        if match and extra:
+            out.append('BLOCKAGES %d ;\n' % (int(match.group(1)) + len(extra)))
+            out.extend(extra)
+            blockages_done = True
+            continue
+        if line.startswith('SPECIALNETS') and not blockages_done:
+            out.append('BLOCKAGES %d ;\n' % len(extra))
+            out.extend(extra)
+            out.append('END BLOCKAGES\n')
+            blockages_done = True
         match = re.match(r'^SPECIALNETS (\d+) ;', line.strip())
         if match:
             out.append('SPECIALNETS %d ;\n' % (int(match.group(1)) + len(held)))
@@ -246,6 +264,7 @@ def main():
     parser.add_argument('--input', required=True)
     parser.add_argument('--changes', required=True)
     parser.add_argument('--lef', help='technology LEF, for the default wire widths')
+    parser.add_argument('--blockages', help='routing blockages to add, a line each: layer x1 y1 x2 y2 in um')
     parser.add_argument('--output', required=True)
     arguments = parser.parse_args()
     if arguments.mode == 'hold':

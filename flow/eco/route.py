@@ -16,6 +16,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import hold  # noqa: E402
 
 SUPPLIES = {'VDD', 'VSS'}
+PIN_ACCESS_LAYER = 'M2'
 
 
 def markers(path):
@@ -84,16 +85,20 @@ def main():
     stamp = digest.hexdigest()
 
     # The first round routes the changed nets on the patched base. Each later round starts from
-    # the one before and routes the nets at its markers together with those of the rounds since
-    # the first, holding all the rest. A pair of nets at a marker is then never split again: with
-    # only the nets of the last markers taken up, the same two corner-spacing markers came back
-    # every other round.
+    # the one before and routes again only the nets at its markers that an earlier round routed,
+    # holding every other net, and a small routing blockage on each marker's layer keeps the new
+    # route from taking the same place again. The router keeps no corner-spacing or end-of-line
+    # rule against held wiring, so any net that it routes again can meet held wiring anew: taking
+    # up the held nets at the markers too (and the nets that they had met before) left 7 to 16
+    # markers a round on the tile's deque columns, and without the blockages a net taken up alone
+    # went back to the same place.
     current_odb = os.path.abspath(arguments.patched)
     current_def = patched_def
     to_route = set(changed)
+    blockages = []
     for round_number in range(1, arguments.rounds + 1):
         if round_number > 1:
-            stamp = hashlib.sha256((stamp + json.dumps(sorted(to_route))).encode()).hexdigest()
+            stamp = hashlib.sha256((stamp + json.dumps([sorted(to_route), blockages])).encode()).hexdigest()
         folder = os.path.abspath(os.path.join(arguments.folder, 'round%d' % round_number))
         outcome = os.path.join(folder, 'outcome.json')
         if os.path.exists(outcome) and os.path.exists(os.path.join(folder, 'eco.odb')):
@@ -106,16 +111,18 @@ def main():
                 if not found:
                     finish(arguments.folder, folder, routed, changed)
                     return
-                to_route = take_up(found, round_number) | (to_route if round_number > 1 else set())
-                routed |= to_route
+                to_route = take_up(found, routed, blockages, round_number)
                 continue
         shutil.rmtree(folder, ignore_errors=True)
         os.makedirs(folder, exist_ok=True)
         listing = os.path.join(folder, 'nets.tcl')
         write_list(listing, to_route)
+        blocked = os.path.join(folder, 'blockages.txt')
+        with open(blocked, 'w') as handle:
+            handle.writelines('%s %.4f %.4f %.4f %.4f\n' % tuple(box[:5]) for box in blockages)
         held = os.path.join(folder, 'held.def')
         subprocess.run([sys.executable, hold.__file__, 'hold', '--input', current_def, '--changes', listing,
-                        '--lef', arguments.lef, '--output', held], check=True)
+                        '--lef', arguments.lef, '--blockages', blocked, '--output', held], check=True)
 
         # Route of this round's nets alone
         routed_def = os.path.join(folder, 'held_routed.def')
@@ -127,7 +134,17 @@ def main():
         found = markers(report)
         print('[INFO ECO-4] round %d: %d nets routed, %d router markers' % (round_number, len(to_route), len(found)))
         if found:
-            to_route = take_up(found, round_number) | to_route
+            # The router's own markers lie between nets that it routes or on a blockage that a
+            # net needs (an M2 blockage by a pin it must reach). Such a blockage is dropped, and
+            # the held net of its marker is routed again instead; every net named is routed again.
+            for marker in found:
+                box = marker_box(marker)
+                for blockage in [blockage for blockage in blockages if box and overlap(blockage, box)]:
+                    blockages.remove(blockage)
+                    print('[INFO ECO-4] round %d: blockage at %s dropped, its nets routed again: %s' %
+                          (round_number, ' '.join(str(value) for value in blockage[:5]), ', '.join(blockage[5:])))
+                    to_route |= set(blockage[5:])
+            to_route |= {net for marker in found for net in marker['nets']} - SUPPLIES
             routed |= to_route
             continue
 
@@ -181,8 +198,7 @@ def main():
         if not found:
             finish(arguments.folder, folder, routed, changed)
             return
-        to_route = take_up(found, round_number) | (to_route if round_number > 1 else set())
-        routed |= to_route
+        to_route = take_up(found, routed, blockages, round_number)
     sys.exit('markers remain after %d rounds' % arguments.rounds)
 
 
@@ -194,19 +210,49 @@ def finish(top, folder, routed, changed):
     print('[INFO ECO-4] %d unchanged nets taken up and routed again: %s' % (len(taken), ', '.join(taken) or 'none'))
 
 
-def take_up(found, round_number):
-    """Every signal net that a marker names, the routed one and the held one, clock nets too:
-    the router keeps no spacing or end-of-line rule against held wiring, so the marker would come
-    back if only the routed net moved."""
-    blocking = set()
+def marker_box(marker):
+    """Layer and box of a marker, in um."""
+    numbers = [float(value) for value in re.findall(r'-?\d+\.\d+', marker['where'])[:4]]
+    layer = re.search(r'on Layer (\S+)', marker['where'])
+    if len(numbers) < 4 or not layer:
+        return None
+    x1, y1, x2, y2 = numbers
+    return [layer.group(1), min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)]
+
+
+def overlap(blockage, box):
+    return (blockage[0] == box[0] and blockage[1] <= box[3] and box[1] <= blockage[3]
+            and blockage[2] <= box[4] and box[2] <= blockage[4])
+
+
+def take_up(found, routed, blockages, round_number):
+    """The nets at the markers that an earlier round routed (both nets where neither was, or on
+    M2), and a blockage on the marker's layer around each marker above M2, 50 nm wider on every
+    side, that names the marker's nets."""
+    moving = set()
     for marker in found:
-        blocking.update(set(marker['nets']) - SUPPLIES)
+        nets = set(marker['nets']) - SUPPLIES
+        box = marker_box(marker)
+        # M2 is where the router reaches the cells' M1 pins, and a blockage there shorted the
+        # net to it, so both nets of an M2 marker are routed again instead.
+        if box and box[0] == PIN_ACCESS_LAYER:
+            moving |= nets
+        else:
+            moving |= (nets & routed) or nets
+        if box and box[0] != PIN_ACCESS_LAYER:
+            blockages.append([box[0], round(box[1] - 0.05, 4), round(box[2] - 0.05, 4),
+                              round(box[3] + 0.05, 4), round(box[4] + 0.05, 4)] + sorted(nets))
         print('  %s: %s at %s' % (marker['type'], ', '.join(marker['nets'] + ['cell ' + cell for cell in marker['cells']]),
                                    marker['where']))
-    if not blocking:
-        sys.exit('round %d: no marker names a held signal net that could be taken up' % round_number)
-    print('[INFO ECO-4] round %d: nets at the markers taken up for the next round: %s' % (round_number, ', '.join(sorted(blocking))))
-    return blocking
+    if not moving:
+        sys.exit('round %d: no marker names a signal net that could be routed again' % round_number)
+    taken = sorted(moving - routed)
+    print('[INFO ECO-4] round %d: nets routed again in the next round, each kept off its marker: %s' %
+          (round_number, ', '.join(sorted(moving))))
+    if taken:
+        print('[INFO ECO-4] round %d: held nets among them: %s' % (round_number, ', '.join(taken)))
+    routed |= moving
+    return moving
 
 
 if __name__ == '__main__':

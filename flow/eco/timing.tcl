@@ -12,6 +12,11 @@ write_spef $spef
 foreach corner $corners {
   read_spef -corner $corner $spef
 }
+# The port budgets stand at the mean clock arrival, which the SDC measures when it is read, so it
+# is read again on the propagated clock and the parasitics. Read once, the ports kept ideal clock
+# budgets (-159 ps of hold at ring_in on the rehearsal's base, against +15.6 ps in sign-off).
+read_sdc $::env(ECO_ROOT)/$::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
