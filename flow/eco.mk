@@ -26,7 +26,7 @@ ECO_LIBERTY := $(sort $(foreach vt,RVT LVT SLVT,$(wildcard $(ECO_PLATFORM)/lib/N
   views/wsf_monitor_ss.lib
 
 .PHONY: eco-always eco-source eco-bench eco-synth eco-map eco-route eco-gds eco-check eco-timing eco-signoff eco-stage eco-rehearsal \
-  eco-check-fails
+  eco-check-fails eco-picture eco-rehearsal-tile eco-rehearsal-fabric
 eco-always:
 
 # Hash of the listed files and settings: $(1) step, $(2) files, $(3) settings
@@ -255,8 +255,14 @@ eco-signoff: $(ECO_ROUTE)/eco.gds $(ECO_BUILD)/synth/1_synth.v $(ECO_BUILD)/src/
 	  tail -60 build/eco/$(ECO).signoff.log; exit $$status
 
 # The whole rehearsal: the bench on the patched sources, the stage, its checks and their failing
-# cases, then sign-off
-eco-rehearsal: eco-bench eco-stage eco-check-fails eco-signoff
+# cases, the picture, then sign-off
+eco-rehearsal: eco-bench eco-stage eco-check-fails eco-picture eco-signoff
+
+# The two rehearsals, each on its level's routed database unless ECO_BASE names another
+eco-rehearsal-tile:
+	$(MAKE) --no-print-directory eco-rehearsal ECO=wsf_tile_steal_enable
+eco-rehearsal-fabric:
+	$(MAKE) --no-print-directory eco-rehearsal ECO=wsf_fabric_idle_hold
 
 # Timing of the routed ECO on its own extraction, for the record; sign-off judges
 $(ECO_BUILD)/check/timing.log: $(ECO_ROUTE)/eco.odb $(ECO_DIR)/timing.tcl
@@ -269,9 +275,11 @@ $(ECO_BUILD)/check/timing.log: $(ECO_ROUTE)/eco.odb $(ECO_DIR)/timing.tcl
 eco-timing: $(ECO_BUILD)/check/timing.log
 
 # Layout picture for the record
-$(ECO_BUILD)/check/eco.png: $(ECO_ROUTE)/eco.odb $(ECO_DIR)/picture.tcl
+$(ECO_BUILD)/check/eco.png: $(ECO_ROUTE)/eco.odb $(ECO_DIR)/picture.tcl $(ECO_DIR)/picture.py
 	mkdir -p $(@D)
-	ECO_ROOT=$(CURDIR) TILE_ROOT=$(CURDIR) ECO_LOAD=$(ECO_LOAD) ECO_INPUT=$(abspath $<) ECO_CELLS=$(abspath $(ECO_BUILD)/map/cells.tcl) \
-	  ECO_NETS=$(abspath $(ECO_ROUTE)/routed_nets.tcl) ECO_PICTURE=$(abspath $@) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit $(ECO_DIR)/picture.tcl > $(@D)/picture.log 2>&1 || { tail -5 $(@D)/picture.log; exit 1; }
+	ECO_ROOT=$(CURDIR) ECO_INPUT=$(abspath $<) ECO_CELLS=$(abspath $(ECO_BUILD)/map/cells.tcl) \
+	  ECO_SHAPES=$(abspath $(@D))/picture.shapes $(ECO_OPENROAD) $(ECO_DIR)/picture.tcl > $(@D)/picture.log 2>&1 \
+	  || { tail -5 $(@D)/picture.log; exit 1; }
+	$(PYTHON_EXE) $(ECO_DIR)/picture.py $(@D)/picture.shapes $(ECO_ROUTE)/eco.def $(ECO_BUILD)/map/changes.tcl \
+	  $(ECO_ROUTE)/routed_nets.tcl $@
 eco-picture: $(ECO_BUILD)/check/eco.png

@@ -98,3 +98,4 @@ tile-final-12,wsf_tile,final,3.0,0,14.7,0,0 (ECO 6 cells; 8 iterations from the 
 fabric-place-6,wsf_fabric,place,-6.5,-6.5,29.2,,,74839,0e3d27f on the tile of 0e3d27f (spare cells: 47 clusters; 4 threads)
 fabric-cts-7,wsf_fabric,cts,-12.0,-12.0,5.0,,,74839,0e3d27f on the tile of 0e3d27f (spare cells; 1760 hold cells)
 fabric-groute-13,wsf_fabric,groute,-5.3,-16.8,20.0,0,,74839,0e3d27f on the tile of 0e3d27f (spare cells; 1760+76 hold cells)
+tile-metal-eco-1,wsf_tile,metal eco,10.2,0,15.6,,0,7006,79625a1 (STEAL_ENABLE on spares of the release 1.1 candidate tile of 395b1d1; 5 route rounds; SIGNOFF PASS)

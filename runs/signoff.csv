@@ -42,3 +42,24 @@ wsf_tile,setup_slack_ns,0.011584
 wsf_tile,synth_cells,25759
 wsf_tile,timed_endpoints,20918
 wsf_tile,wire_length_um,180260
+wsf_tile_steal_enable,bench_cycles,12527
+wsf_tile_steal_enable,bench_pop_rate,1
+wsf_tile_steal_enable,bench_push_rate,1
+wsf_tile_steal_enable,bench_steal_latency,14
+wsf_tile_steal_enable,bench_steal_rate,1
+wsf_tile_steal_enable,bench_steal_rate_cold,1
+wsf_tile_steal_enable,bench_stolen_rate,1.317
+wsf_tile_steal_enable,bench_window_end_ns,13907
+wsf_tile_steal_enable,bench_window_start_ns,469
+wsf_tile_steal_enable,cell_area_um2,4287.83
+wsf_tile_steal_enable,core_area_um2,6648.77
+wsf_tile_steal_enable,die_area_um2,7005.69
+wsf_tile_steal_enable,excepted_endpoints,0
+wsf_tile_steal_enable,exceptions,2
+wsf_tile_steal_enable,hold_slack_ns,0.015649
+wsf_tile_steal_enable,period_ns,1.1198
+wsf_tile_steal_enable,power_mw,9.50544
+wsf_tile_steal_enable,setup_slack_ns,0.010159
+wsf_tile_steal_enable,synth_cells,25776
+wsf_tile_steal_enable,timed_endpoints,20952
+wsf_tile_steal_enable,wire_length_um,181228

@@ -1,18 +1,27 @@
-# Layout picture of a routed ECO: the spares taken into use and the nets routed again highlighted
+# Shapes for the layout picture of a routed ECO: die, cells, spares free and taken into use
 
-source $::env(ECO_ROOT)/$::env(ECO_LOAD)
 read_db $::env(ECO_INPUT)
 source $::env(ECO_ROOT)/flow/eco/names.tcl
 eco_index
 source $::env(ECO_CELLS)
-source $::env(ECO_NETS)
+set taken [lmap name $eco_cells { [eco_find Inst $name] getName }]
 
-foreach name $eco_cells {
-  gui::highlight_inst [[eco_find Inst $name] getName] 0
+set block [ord::get_db_block]
+set out [open $::env(ECO_SHAPES) w]
+proc shape {kind box} {
+  puts $::out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
-foreach name $eco_nets {
-  gui::highlight_net [[eco_find Net $name] getName] 1
+
+shape die [$block getDieArea]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+  if {$name in $taken} {
+    shape taken [$inst getBBox]
+  } elseif {[string match spare_* $name]} {
+    shape spare [$inst getBBox]
+  } else {
+    shape cell [$inst getBBox]
+  }
 }
-save_image -width 900 \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Misc/Instances/Names false} \
-  $::env(ECO_PICTURE)
+close $out
