@@ -1439,9 +1439,9 @@ net cannot take the same place again. The blockages exist only in the scratch se
 stay for every later round. On M2, where the router reaches the cells' M1 pins, a blockage shorted
 the net that needed the place, so both nets of an M2 marker are routed again instead, and a
 blockage that the router reports a short against is dropped for the same treatment. The stage
-stops after ten rounds (``ECO_ROUTE_ROUNDS``) if markers remain. Held nets routed again on M2 are
-the only nets other than the changed ones that the stage routes again, and the wire check lists
-them. A round whose inputs are those of an earlier run is read back. No cell is placed, moved or
+stops after ten rounds (``ECO_ROUTE_ROUNDS``) if markers remain. Held nets at M2 markers or at
+dropped blockages are the only nets other than the changed ones that the stage routes again, and
+the wire check lists them. A round whose inputs are those of an earlier run is read back. No cell is placed, moved or
 removed, and the stage stops if any cell differs from the base.
 
 The base-layer check compares the two streams on the layers below M1 by
