@@ -1696,24 +1696,49 @@ nearest the inputs are the rectification points, and a trial simulation of the b
 values must make every endpoint agree. For each point the mapper tries, cheapest first, one gate on
 one input pin of the net's driver, one gate after the driver, and the changed netlist's own cone.
 Inputs of the patch are nets of the base with the wanted values, nearest the spare that uses them,
-and never a net behind a rectification point. Of patches of equal size it takes the one that keeps
-the most setup slack on the base's own timing, which is estimated as 35 ps for each gate added.
-Yosys and ABC map the patch onto a Liberty file of the spare kinds alone. Before anything is routed,
-the base with the changes is simulated again and must agree with the changed netlist at every
+and never a net behind a rectification point. The setup slack that a patch leaves is estimated on
+the base's own timing as 35 ps less for each gate added, and a patch that leaves under 15 ps is
+taken only if no other is left. Among the rest a gate costs one and every 100 ps of slack kept
+saves one, so that a shared gate on a tight path loses to a gate of its own on a slack one. In the
+tile's rehearsal one AND2 shared by the four request pins missed setup by 10.3 ps at SS, while
+request 3 could take its own gate on another input of its AND3 with over 200 ps to spare. Yosys
+and ABC map the patch onto a Liberty file of the spare kinds alone. Before anything is routed, the
+base with the changes is simulated again and must agree with the changed netlist at every
 endpoint.
 
-The router is given the changed nets alone. In its own incremental mode it took up and rerouted
-the nets around the changes too (the run record of the rehearsal), so the route runs in a scratch
-session read from the patched DEF in which every other net is special wiring, which the router
-treats as fixed. A marker that stays between a changed net and a held one takes the held net up
-for the next round, at most three rounds; this is the only way that a net other than the changed
-ones is routed again, and the wire check lists such nets. No cell is placed, moved or removed, and
-the stage stops if any cell differs from the base.
+A new register takes the nearest spare flop that is clocked from the register's own clock source,
+since a spare flop on a deque's gated clock passes the mapper's simulation, which is cut at flops,
+and fails in the gate-level runs. The spare keeps its name. The sign-off's equivalence check pairs
+it with the register by its next state, while a renamed cell would count as one removed and one
+added in the frozen comparison.
 
-The spares' tie cells, taps and fillers are base-layer cells like any other, so a metal-only ECO
-can only rewire them. The base-layer check compares the two streams on the layers below M1 by
+The router is given the changed nets alone. In its own incremental mode it takes every net of
+each region again and needs pin access for all of them with every wire in place, which it did not
+find (the run record of the rehearsal), so the route runs in a scratch session read from the
+patched DEF in which every other net is special wiring. The router leaves that wiring alone but
+keeps no spacing, corner or end-of-line rule against it. Each round's routes are therefore written
+back into the patched database and checked with the router's checker on 15 um squares around the
+routed nets. A marker between two nets that the base does not have sends the net that a round has
+already routed back to the router in the next round, which starts from the last one, with a small
+routing blockage around the marker on its layer (the marker's box widened by 50 nm) so that the
+net cannot take the same place again. The blockages exist only in the scratch session, and they
+stay for every later round. On M2, where the router reaches the cells' M1 pins, a blockage shorted
+the net that needed the place, so both nets of an M2 marker are routed again instead, and a
+blockage that the router reports a short against is dropped for the same treatment. The stage
+stops after ten rounds (``ECO_ROUTE_ROUNDS``) if markers remain. Held nets at M2 markers or at
+dropped blockages are the only nets other than the changed ones that the stage routes again, and
+the wire check lists them. A round whose inputs are those of an earlier run is read back. No cell is placed, moved or
+removed, and the stage stops if any cell differs from the base.
+
+The base-layer check compares the two streams on the layers below M1 by
 name in the platform's layer properties: well, fin, gate and its dummy and cut layers, active,
 both implants, SDT, LIG, LISD, V0, the Vt and SRAM marker layers and the cell boundary. It also
 compares every cell placement and every cell's own layout, so the cells' M1 and pins are covered
 as well. The stream's via cells hold only cuts and metal and count with the wiring, whose changes
 are counted but allowed.
+
+The ECO's own sign-off configuration includes the level's limits and settings and names the
+patched copy's design description, its synthesis and the routed ECO. Its ``[frozen]`` table keeps
+the base layers, the placement, the pins, their order and the outline of the copied base, and its
+goals allow no cell to be added, removed, moved or resized. For the fabric the tile macro is the
+tile that the base holds, with the views copied beside the base.

@@ -26,7 +26,7 @@ ECO_LIBERTY := $(sort $(foreach vt,RVT LVT SLVT,$(wildcard $(ECO_PLATFORM)/lib/N
   views/wsf_monitor_ss.lib
 
 .PHONY: eco-always eco-source eco-bench eco-synth eco-map eco-route eco-gds eco-check eco-timing eco-signoff eco-stage eco-rehearsal \
-  eco-check-fails
+  eco-check-fails eco-picture eco-rehearsal-tile eco-rehearsal-fabric
 eco-always:
 
 # Hash of the listed files and settings: $(1) step, $(2) files, $(3) settings
@@ -51,10 +51,11 @@ eco-source: $(ECO_BUILD)/src/design.json
 
 # Every testbench run of make bench on the patched sources, the ring checks bound
 ECO_BENCH := $(ECO_BUILD)/bench
+ECO_BENCH_THREADS ?= 2
 $(ECO_BENCH)/Vwsf_fabric_tb: $(ECO_BUILD)/src/design.json
 	rm -rf $(ECO_BENCH)
 	mkdir -p $(ECO_BENCH)
-	cd $(ECO_BUILD)/src && verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	cd $(ECO_BUILD)/src && verilator --binary --timing -j $(ECO_BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
 	  --top-module wsf_fabric_tb -Mdir $(CURDIR)/$(ECO_BENCH) -o Vwsf_fabric_tb $(BENCH_CELLS) \
 	  $(filter-out rtl/wsf_monitor.v,$(patsubst $(ECO_BUILD)/src/%,%,$(wildcard $(ECO_BUILD)/src/rtl/*.v))) \
 	  views/wsf_monitor_model.v $(BENCH_SOURCES) $(BENCH_CHECKS) > $(CURDIR)/$(ECO_BENCH)/verilator.log 2>&1 \
@@ -75,10 +76,12 @@ $(ECO_BENCH)/bench.log: $(ECO_BENCH)/Vwsf_fabric_tb
 	[ $$failed = 0 ] && mv $@.new $@
 eco-bench: $(ECO_BENCH)/bench.log
 
-# Synthesis of the patched sources, the level's own way
+# Synthesis of the patched sources, the level's own way. The patched RTL is hashed as it stands
+# when make starts, and on a first run there is no key to compare.
+ECO_RTL := $(wildcard $(ECO_BUILD)/src/rtl/*.v)
 ifeq ($(ECO_LEVEL),wsf_tile)
 ECO_SYNTH_ORFS := $(abspath $(ECO_BUILD))/orfs
-$(eval $(call eco_key,synth,$(ECO_BUILD)/src/design.json $(TILE_COMMON),$(foreach v,$(TILE_SETTINGS),$(v)=$($(v)))))
+$(eval $(call eco_key,synth,$(ECO_BUILD)/src/design.json $(ECO_RTL) $(TILE_COMMON),$(foreach v,$(TILE_SETTINGS),$(v)=$($(v)))))
 $(ECO_BUILD)/synth/1_synth.v: $(ECO_BUILD)/synth.key
 	rm -rf $(ECO_SYNTH_ORFS)
 	mkdir -p $(@D)
@@ -100,7 +103,7 @@ endif
 ifeq ($(ECO_LEVEL),wsf_fabric)
 # The fabric's configuration takes its RTL and constraints from PROJECT_ROOT, here the copy
 ECO_SYNTH_ORFS := $(abspath $(ECO_BUILD))/orfs
-$(eval $(call eco_key,synth,$(ECO_BUILD)/src/design.json $(FABRIC_FLOW)/config.mk,$(FABRIC_DONT_USE)))
+$(eval $(call eco_key,synth,$(ECO_BUILD)/src/design.json $(ECO_RTL) $(FABRIC_FLOW)/config.mk,$(FABRIC_DONT_USE)))
 $(ECO_BUILD)/synth/1_synth.v: $(ECO_BUILD)/synth.key
 	rm -rf $(ECO_SYNTH_ORFS)
 	mkdir -p $(@D)
@@ -167,20 +170,21 @@ ECO_LEFS := $(ECO_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L,$(ECO_
 ECO_CELL_GDS := $(foreach vt,R L SL,$(ECO_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(abspath $(ECO_BUILD)/base/tile/6_final.gds)
 endif
 ECO_ROUTE_ITERATIONS ?= 8
+ECO_ROUTE_ROUNDS ?= 10
 ECO_ROUTE_ENV := ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROOT=$(CURDIR) TILE_ROOT=$(CURDIR) ECO_LOAD=$(ECO_LOAD) ECO_PLATFORM=$(ECO_PLATFORM) FLOW_HOME=$(FLOW_HOME) \
   ECO_SIGNAL_LAYERS=$(ECO_SIGNAL_LAYERS) ECO_CLOCK_LAYERS=$(ECO_CLOCK_LAYERS)
 $(eval $(call eco_key,route,$(ECO_BUILD)/base/6_final.odb $(ECO_BUILD)/map/changes.tcl $(ECO_DIR)/eco_apply.tcl \
   $(ECO_DIR)/eco_route.tcl $(ECO_DIR)/eco_splice.tcl $(ECO_DIR)/eco_check.tcl $(ECO_DIR)/hold.py $(ECO_DIR)/route.py \
   $(ECO_DIR)/names.tcl $(ECO_LOAD),$(ECO_SIGNAL_LAYERS) $(ECO_CLOCK_LAYERS) $(ECO_ROUTE_ITERATIONS)))
 $(ECO_ROUTE)/eco.odb: $(ECO_BUILD)/route.key
-	rm -rf $(@D)
 	mkdir -p $(@D)
+	rm -f $(@D)/eco.* $(@D)/patched.* $(@D)/routed_nets.tcl
 	$(ECO_ROUTE_ENV) ECO_INPUT=$(abspath $(ECO_BUILD)/base/6_final.odb) ECO_CHANGES=$(abspath $(ECO_BUILD)/map/changes.tcl) \
 	  ECO_OUTPUT=$(abspath $(@D))/patched.odb $(ECO_OPENROAD) $(ECO_DIR)/eco_apply.tcl > $(@D)/apply.log 2>&1 \
 	  || { tail -30 $(@D)/apply.log; exit 1; }
 	@grep '^\[INFO ECO' $(@D)/apply.log || true
 	$(ECO_ROUTE_ENV) python3 $(ECO_DIR)/route.py --patched $(@D)/patched.odb --base $(ECO_BUILD)/base/6_final.odb \
-	  --changes $(ECO_BUILD)/map/changes.tcl --lef $(firstword $(ECO_LEFS)) --folder $(@D) -- $(ECO_OPENROAD)
+	  --changes $(ECO_BUILD)/map/changes.tcl --lef $(firstword $(ECO_LEFS)) --folder $(@D) --rounds $(ECO_ROUTE_ROUNDS) -- $(ECO_OPENROAD)
 	mv $(@D)/eco.new.def $(@D)/eco.def
 	mv $(@D)/eco.new.v $(@D)/eco.v
 	mv $(@D)/eco.new.odb $@
@@ -243,14 +247,22 @@ $(ECO_BUILD)/check/fails.log: $(ECO_ROUTE)/eco.odb $(ECO_DIR)/plant.tcl $(ECO_DI
 eco-check-fails: $(ECO_BUILD)/check/fails.log
 
 # Sign-off on the ECO's own configuration and folder, its figures recorded in runs/signoff.csv
-ECO_SIGNOFF := build/signoff/$(ECO)
+ECO_SIGNOFF_wsf_tile := build/signoff/eco_tile
+ECO_SIGNOFF_wsf_fabric := build/signoff/eco_fabric
+ECO_SIGNOFF ?= $(ECO_SIGNOFF_$(ECO_LEVEL))
 eco-signoff: $(ECO_ROUTE)/eco.gds $(ECO_BUILD)/synth/1_synth.v $(ECO_BUILD)/src/design.json
-	signoff run signoff/$(ECO).toml -j 3 --record --out $(ECO_SIGNOFF) > build/eco/$(ECO).signoff.log 2>&1; status=$$?; \
+	signoff run signoff/$(ECO).toml -j $(ECO_THREADS) --record --out $(ECO_SIGNOFF) > build/eco/$(ECO).signoff.log 2>&1; status=$$?; \
 	  tail -60 build/eco/$(ECO).signoff.log; exit $$status
 
 # The whole rehearsal: the bench on the patched sources, the stage, its checks and their failing
-# cases, then sign-off
-eco-rehearsal: eco-bench eco-stage eco-check-fails eco-signoff
+# cases, the picture, then sign-off
+eco-rehearsal: eco-bench eco-stage eco-check-fails eco-picture eco-signoff
+
+# The two rehearsals, each on its level's routed database unless ECO_BASE names another
+eco-rehearsal-tile:
+	$(MAKE) --no-print-directory eco-rehearsal ECO=wsf_tile_steal_enable
+eco-rehearsal-fabric:
+	$(MAKE) --no-print-directory eco-rehearsal ECO=wsf_fabric_idle_hold
 
 # Timing of the routed ECO on its own extraction, for the record; sign-off judges
 $(ECO_BUILD)/check/timing.log: $(ECO_ROUTE)/eco.odb $(ECO_DIR)/timing.tcl
@@ -259,5 +271,15 @@ $(ECO_BUILD)/check/timing.log: $(ECO_ROUTE)/eco.odb $(ECO_DIR)/timing.tcl
 	  ECO_CHANGES_CELLS=$(abspath $(ECO_BUILD)/map/cells.tcl) ECO_OUTPUT=$(abspath $(@D))/eco.spef FLOW_HOME=$(FLOW_HOME) \
 	  $(ECO_OPENROAD) $(ECO_DIR)/timing.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
 	mv $@.new $@
-	@grep '^\[INFO ECO' $@
+	@grep -E '^\[INFO ECO|^worst slack' $@
 eco-timing: $(ECO_BUILD)/check/timing.log
+
+# Layout picture for the record
+$(ECO_BUILD)/check/eco.png: $(ECO_ROUTE)/eco.odb $(ECO_DIR)/picture.tcl $(ECO_DIR)/picture.py
+	mkdir -p $(@D)
+	ECO_ROOT=$(CURDIR) ECO_INPUT=$(abspath $<) ECO_CELLS=$(abspath $(ECO_BUILD)/map/cells.tcl) \
+	  ECO_SHAPES=$(abspath $(@D))/picture.shapes $(ECO_OPENROAD) $(ECO_DIR)/picture.tcl > $(@D)/picture.log 2>&1 \
+	  || { tail -5 $(@D)/picture.log; exit 1; }
+	$(PYTHON_EXE) $(ECO_DIR)/picture.py $(@D)/picture.shapes $(ECO_ROUTE)/eco.def $(ECO_BUILD)/map/changes.tcl \
+	  $(ECO_ROUTE)/routed_nets.tcl $@
+eco-picture: $(ECO_BUILD)/check/eco.png

@@ -9,7 +9,8 @@ synth = "build/eco/wsf_tile_steal_enable/synth/1_synth.v"
 odb = "build/eco/wsf_tile_steal_enable/route/eco.odb"
 gds = "build/eco/wsf_tile_steal_enable/route/eco.gds"
 
-# Metal only: every cell of the routed base where it was, and the pins and outline as they were
+# Metal only: every cell of the routed base where it was, and the pins and outline as they were.
+# A spare flop taken into use keeps its name, and equiv pairs it with its register.
 [frozen]
 start = "build/eco/wsf_tile_steal_enable/base/6_final.odb"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
