@@ -53,6 +53,15 @@ read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $build/final/wsf_tile.lef
 read_def $build/eco/eco.def
 
+# Spare gates, ties and tie nets are dont_touch again, since DEF does not carry it
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![string match SDF* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+}
+foreach net [$block getNets] {
+    if {[string match spare_tielo_*_net [$net getName]]} { $net setDoNotTouch 1 }
+}
+
 # Fillers, then every new cell on the supply nets. Decap cells carry M1
 # shapes, so they stay out of a routed layout.
 filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
