@@ -99,3 +99,4 @@ fabric-place-6,wsf_fabric,place,-6.5,-6.5,29.2,,,74839,0e3d27f on the tile of 0e
 fabric-cts-7,wsf_fabric,cts,-12.0,-12.0,5.0,,,74839,0e3d27f on the tile of 0e3d27f (spare cells; 1760 hold cells)
 fabric-groute-13,wsf_fabric,groute,-5.3,-16.8,20.0,0,,74839,0e3d27f on the tile of 0e3d27f (spare cells; 1760+76 hold cells)
 tile-metal-eco-1,wsf_tile,metal eco,10.2,0,15.6,,0,7006,79625a1 (STEAL_ENABLE on spares of the release 1.1 candidate tile of 395b1d1; 5 route rounds; SIGNOFF PASS)
+fabric-metal-eco-1,wsf_fabric,metal eco route (not converged),,,,,5 router markers after 4 rounds,74839,79625a1 (IDLE_HOLD on spares of the release 1.1 candidate fabric of 395b1d1; stopped; no sign-off)

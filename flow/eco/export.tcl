@@ -11,6 +11,10 @@ if {[file exists $::env(ECO_SPEF)]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 }
+# The port budgets stand at the mean clock arrival, which the SDC measures as it is read, so it
+# is read again on the propagated clock and the parasitics (as in timing.tcl)
+read_sdc $::env(ECO_ROOT)/$::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 set output $::env(ECO_OUTPUT)
 set block [ord::get_db_block]
 

@@ -394,3 +394,6 @@ What failed or was not run
   four-state reset run, IR at each placement) were not run on the ECO tile, and no fabric was
   built with it.
 - The sign-off's DRC deck ran on 36 of the die's 81 windows, as for every tile run.
+- The mapper's export of the base read the SDC once, before the clock was propagated, as the
+  stage's timing script did, so its slack estimates near ports stood on ideal-clock budgets. The
+  fix came after this run; mapped again with it, the change is the same, with the same estimates.
