@@ -1369,7 +1369,11 @@ database, on its spare cells. The frozen sources stay as they are, so ``make`` s
 released database. The change is a patch, ``eco/NAME.patch``, of the RTL and of the testbench
 case that tests it, and ``signoff/NAME.toml`` judges the result with the level's limits and
 settings. NAME begins with the level's name. ``make eco-rehearsal ECO=NAME`` runs it all, and
-``make eco-stage ECO=NAME`` runs the stage alone.
+``make eco-stage ECO=NAME`` runs the stage alone. The two rehearsals are ``make
+eco-rehearsal-tile`` (``STEAL_ENABLE`` in the tile) and ``make eco-rehearsal-fabric``
+(``IDLE_HOLD`` in the fabric top); ``ECO_BASE`` names another routed database than the level's
+final stage, ``ECO_TILE`` the tile build that a fabric base holds, and ``ECO_THREADS`` the
+threads. Their sign-off goes to ``build/signoff/eco_tile`` and ``build/signoff/eco_fabric``.
 
 .. list-table:: Steps of an ECO
    :header-rows: 1
