@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ECO route rounds: the changed nets routed with every other net held, written back into the
-# patched database and checked there against the base; the nets at each marker that the base
-# lacks are taken up and routed again in the next round, with every other net held
+# patched database and checked there against the base; a net at a marker that the base lacks is
+# routed again in the next round, kept off the marker's place, with every other net held
 
 import argparse
 import hashlib

@@ -152,3 +152,6 @@ What failed or was not run
   leaves room, or a patch on the west strip's spares next to the decoder, was not tried.
 - The route's way of sending nets back cannot mend a short against supply wiring, which rounds 2
   and 3 of this run had.
+- A round that ends with the router's own markers writes no outcome, so a later run of the stage
+  starts such a route from round 1 again instead of reading it back; a fifth round was therefore
+  not started from round 4's state.
