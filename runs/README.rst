@@ -14,10 +14,12 @@ picture where the layout was the subject.
      - records
    * - ``wsf_tile/``
      - first synthesis and the deque depth, placed trial, monitor grid, placement repair, clock
-       tree, global-route congestion, routed tile, first whole sign-off run, closure, repeatability
+       tree, global-route congestion, routed tile, first whole sign-off run, closure, repeatability,
+       the metal-only ECO rehearsal
    * - ``wsf_fabric/``
      - placement on the real tile abstract, clock tree, routing, closure, planned ring links, the
-       top tree's branch buffers and global route's hold cells, the planned clock of the top's flops
+       top tree's branch buffers and global route's hold cells, the planned clock of the top's flops,
+       the metal-only ECO rehearsal
    * - ``bench/``
      - steal saturation and the virus figures, the ring change that closed the steal rate, the
        slot mark taken over at stop 7
