@@ -15,11 +15,12 @@ picture where the layout was the subject.
    * - ``wsf_tile/``
      - first synthesis and the deque depth, placed trial, monitor grid, placement repair, clock
        tree, global-route congestion, routed tile, first whole sign-off run, closure, repeatability,
-       spare cells and the mapping of the listed changes onto them
+       spare cells and the mapping of the listed changes onto them, the metal-only ECO rehearsal
    * - ``wsf_fabric/``
      - placement on the real tile abstract, clock tree, routing, closure, planned ring links, the
        top tree's branch buffers and global route's hold cells, the planned clock of the top's
-       flops, spare cells, the planned clock with spare cells
+       flops, spare cells, the planned clock with spare cells, the first release 1.1 candidate,
+       the metal-only ECO rehearsal
    * - ``bench/``
      - steal saturation and the virus figures, the ring change that closed the steal rate, the
        slot mark taken over at stop 7

@@ -104,4 +104,5 @@ fabric-cts-8,wsf_fabric,cts,9.5,0.0,12.3,,,74839,eaa8a28 less the spares' discon
 fabric-groute-14,wsf_fabric,groute,16.5,0.0,11.5,0,,74839,eaa8a28 less the spares' disconnect during the tree builder (run 1 of fabric record 20; 1407+55 hold cells)
 fabric-cts-9,wsf_fabric,cts,9.5,0.0,12.4,,,74839,0c65d6c from fabric-place-7 (run 2 of fabric record 20; 1406 hold cells)
 fabric-groute-15,wsf_fabric,groute,16.5,0.0,13.9,0,,74839,0c65d6c from fabric-place-7 (run 2 of fabric record 20; 1406+36 hold cells; port-register skew 3.9 ps at FF)
-tile-metal-eco-1,wsf_tile,metal eco,10.2,0,15.6,,0,7006,79625a1 (STEAL_ENABLE on spares of the release 1.1 candidate tile of 395b1d1; 5 route rounds; SIGNOFF PASS)
+tile-metal-eco-1,wsf_tile,metal eco,10.2,0,15.6,,0,7006,79625a1 (STEAL_ENABLE on spares of the tile of 395b1d1, the same layout as release 1.1's tile; 5 route rounds; SIGNOFF PASS)
+fabric-metal-eco-1,wsf_fabric,metal eco route (not converged),,,,,5 router markers after 4 rounds,74839,79625a1 (IDLE_HOLD on spares of the first release 1.1 candidate fabric, 1e05163; stopped; no sign-off)

@@ -36,7 +36,9 @@ The base is the final stage of the release 1.1 candidate's tile (commit 395b1d1,
 checkout at eight threads), copied with its stream, DEF and parasitics before the ECO started. It
 carries 16 clusters of 17 spare cells and a tie cell (272 spares, 16 of them spare flops on the
 scan chains). Its own sign-off gave SIGNOFF PASS: setup +10.4 ps at SS, hold +15.6 ps at FF,
-180,630 um of wire, 9.504 mW on the workload, IR drop 0.224% on VDD.
+180,630 um of wire, 9.504 mW on the workload, IR drop 0.224% on VDD. Release 1.1's tile, built
+again in the release's clone, writes the same GDS, DEF, netlist and parasitics, dates aside, so
+this is the released tile's layout.
 
 Testbench and synthesis
 -----------------------
@@ -376,7 +378,7 @@ and its spares). Each finding below changed the stage.
 The fabric
 ----------
 
-The fabric's rehearsal (``IDLE_HOLD``) has its own record, ``runs/wsf_fabric/21-eco-rehearsal.rst``.
+The fabric's rehearsal (``IDLE_HOLD``) has its own record, ``runs/wsf_fabric/22-eco-rehearsal.rst``.
 
 What failed or was not run
 --------------------------
@@ -394,3 +396,6 @@ What failed or was not run
   four-state reset run, IR at each placement) were not run on the ECO tile, and no fabric was
   built with it.
 - The sign-off's DRC deck ran on 36 of the die's 81 windows, as for every tile run.
+- The mapper's export of the base read the SDC once, before the clock was propagated, as the
+  stage's timing script did, so its slack estimates near ports stood on ideal-clock budgets. The
+  fix came after this run; mapped again with it, the change is the same, with the same estimates.
