@@ -162,10 +162,10 @@ Scan
 
 The block has 34 scan chains, all on the west edge. Chain 4t+c is chain c of tile t, and chains
 32 and 33 hold the fabric's own flops. A tile chain holds 1,262 or 1,263 flops and the
-fabric's own chains 1,348 and 1,349 (release run of ef632ad). With the spare cells, a tile chain
-holds 1,266 or 1,267 flops and the fabric's own chains 1,371 and 1,373, every spare flop on a
-chain (``runs/wsf_tile/16-spares.rst``, ``runs/wsf_fabric/19-spares.rst``). Shift runs on ``clk`` at up to 100 MHz with ``scan_en``
-held at 1, which also opens the clock gate of every deque. Capture runs with ``scan_en`` at 0 and
+fabric's own chains 1,348 and 1,349 in release 1.0. In release 1.1, with the spare cells, a tile
+chain holds 1,266 or 1,267 flops and each of the fabric's own chains 1,373, every spare flop on a
+chain (``runs/release-1.1.rst``). Shift runs on ``clk`` at up to 100 MHz with ``scan_en`` held at
+1, which also opens the clock gate of every deque. Capture runs with ``scan_en`` at 0 and
 is covered by the ``func`` timing. The chains are stitched in placement order, so their order is
 known only from the final netlist. ASAP7's scan flop has only an inverting output, so each chain
 inverts between flops, and the scan patterns must allow for it.
@@ -174,10 +174,10 @@ inverts between flops, and the scan patterns must allow for it.
 Spare cells
 ===========
 
-The builds after release 1.0.1 hold spare cells at both levels for metal-only changes: clusters of
-LVT gates, two buffer sizes and a scan flop, named ``spare_KIND_N``, on a grid in each tile and
-along the fabric's channels (the specification's section Spare cells gives the kinds, names and
-places). Every gate input is tied to its cluster's ``TIELOx1`` and every gate output is
+Release 1.1 holds spare cells at both levels for metal-only changes: clusters of LVT gates, two
+buffer sizes and a scan flop, named ``spare_KIND_N``, 16 on a grid in each tile and 49 along the
+fabric's channels and at its distributor (the specification's section Spare cells gives the
+kinds, names and places). Every gate input is tied to its cluster's ``TIELOx1`` and every gate output is
 unconnected, so the netlists carry cells with open outputs that no path reaches. The spare flops
 are clocked, on ``scan_en`` and on the scan chains, and capture 0 in ``func``.
 
