@@ -1,5 +1,5 @@
 Release 1.1: sign-off, hand-off and release runs with spare cells and the planned fabric clock
-=============================================================================================
+==============================================================================================
 
 Release 1.1 is commit 5b59122. It adds spare cells at both levels, the fabric top's planned clock
 and the metal-only ECO stage to release 1.0.1. The runs below were made in one fresh clone of main
@@ -41,7 +41,7 @@ the release commit has therefore not been run.
    * - the first run's fabric, synthesis to GDS, and its sign-off (failed on port skew)
      - 19:02
      - 60 min
-   * - second ``make signoff`` (b87945e): fabric from the tree stage to GDS (route 19 min, eight
+   * - second ``make signoff`` (b87945e): fabric from the tree stage to GDS (route 19 min, six
        router iterations), the tile's sign-off beside it
      - 20:08
      - 39 min
@@ -250,7 +250,22 @@ RESULT_HANDOFF
 Release runs
 ------------
 
-RESULT_RELEASE
+``signoff run signoff/NAME.toml --release`` ran at both levels in the clone at 5b59122, beside
+the hand-off, each with its own ``--out`` folder (``build/release/NAME``), the tile at ``-j 3``
+and the fabric at ``-j 4``, from 21:34:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS wsf_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS wsf_fabric: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The tile's run took 16 minutes and the fabric's 28 (its DRC check 1,675 s). The record check
+compared every figure with ``runs/signoff.csv`` as this release's sign-off wrote it and found each
+within its tolerance. Nothing stands in ``signoff/pending``.
 
 Spare cells and the ECO rehearsals
 ----------------------------------

@@ -106,3 +106,12 @@ fabric-cts-9,wsf_fabric,cts,9.5,0.0,12.4,,,74839,0c65d6c from fabric-place-7 (ru
 fabric-groute-15,wsf_fabric,groute,16.5,0.0,13.9,0,,74839,0c65d6c from fabric-place-7 (run 2 of fabric record 20; 1406+36 hold cells; port-register skew 3.9 ps at FF)
 tile-metal-eco-1,wsf_tile,metal eco,10.2,0,15.6,,0,7006,79625a1 (STEAL_ENABLE on spares of the tile of 395b1d1, the same layout as release 1.1's tile; 5 route rounds; SIGNOFF PASS)
 fabric-metal-eco-1,wsf_fabric,metal eco route (not converged),,,,,5 router markers after 4 rounds,74839,79625a1 (IDLE_HOLD on spares of the first release 1.1 candidate fabric, 1e05163; stopped; no sign-off)
+tile-groute-6,wsf_tile,groute,10.2,0,17.9,0,,7006,1e05163 (release 1.1 first make signoff; 18-cell spare clusters; 8 threads)
+tile-final-13,wsf_tile,final,10.4,0,15.6,0,0,7006,1e05163 (release 1.1; SIGNOFF PASS; same layout as the tile of 395b1d1)
+fabric-groute-16,wsf_fabric,groute,10.1,0,14.1,0,,74839,1e05163 (first release 1.1 candidate; 36 hold cells at global route)
+fabric-final-10,wsf_fabric,final,6.6,0,6.1,0,0 (8 iterations),74839,1e05163 (first release 1.1 candidate; sign-off FAIL on port skew 78.2 ps at spare_sdfh_4; fabric record 21)
+fabric-cts-10,wsf_fabric,cts,,,,,,74839,b87945e (release 1.1; 518 hold cells; top flops +11.1 ps SS and +0.1 ps FF against the tiles' registers)
+fabric-groute-17,wsf_fabric,groute,-4.9,-28.2,19.4,0,,74839,b87945e (release 1.1; 39 hold cells)
+fabric-route-19,wsf_fabric,route,,,,0,0 (6 iterations),74839,b87945e (release 1.1)
+fabric-eco-9,wsf_fabric,eco,9.7,0,8.6,0,0 (45 Vt swaps and four clock buffer steps; no cell added),74839,b87945e (release 1.1)
+fabric-final-11,wsf_fabric,final,4.3,0,12.5,0,0,74839,5b59122 (release 1.1; SIGNOFF PASS; the final stage of b87945e again with dont_touch on the spares)
