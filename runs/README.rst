@@ -29,6 +29,7 @@ picture where the layout was the subject.
 
 ``release-1.0.rst`` is the record of release 1.0's run: the clean-checkout ``make signoff``, the
 hand-off and the release runs of both levels. ``release-1.0.1.rst`` is that of release 1.0.1, the
-same layout with hand-off views that are safe for hold.
+same layout with hand-off views that are safe for hold. ``release-1.1.rst`` is that of release
+1.1, with spare cells, the planned fabric clock and the metal-only ECO stage.
 
 ``signoff.csv`` holds the figures of the sign-off runs that were recorded with ``--record``.

@@ -56,7 +56,7 @@ the release commit has therefore not been run.
      - 9 min (sign-off 8 min)
    * - ``make handoff -j3`` (5b59122), with both ``--release`` runs beside it
      - 21:34
-     - RESULT_HANDOFF_TIME
+     - 42 min (the release runs 16 and 28 min)
 
 The first run's tile and the tile built beforehand at commit 395b1d1 write the same GDS, DEF,
 netlist and parasitics, dates aside.
@@ -245,7 +245,22 @@ The release 1.0 figures at the tree stage and global route are those of fabric r
 Hand-off
 --------
 
-RESULT_HANDOFF
+``make handoff -j3`` ran in the clone at 5b59122 from 21:34 to 22:16, exit 0, and wrote 54 files.
+Its manifest reads:
+
+.. code-block:: text
+
+   # Juliet-WSF hand-off, built from commit 5b59122970935b705a7ffde3123394735ccd4b28
+   # the tree was clean
+   # sign-off of wsf_tile: PASS, its 31 inputs unchanged
+   # sign-off of wsf_fabric: PASS, its 35 inputs unchanged
+
+Every view check passed, every item at every corner within its 3 ps tolerance. The worst
+difference between the views and the netlist, over SS, TT and FF, was 1.44 ps (tile) and 1.29 ps
+(fabric) at the inputs with an 80 ps edge, 0.14 and 0.16 ps at the outputs, and 0.00 at the
+inputs with the ``BUFx2_ASAP7_75t_R`` driver. The late view read alone failed as it must: hold at
+outputs +26.25 ps at the tile (``core_pop_valid[1]``) and +39.84 ps at the fabric
+(``scan_out[16]``).
 
 Release runs
 ------------
