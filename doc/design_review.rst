@@ -376,8 +376,9 @@ plans and flows of release 1.1 and were judged at placement and global route.
        reading or bias the strip taps.
      - fabric record 17
      - Partly fixed: about two thirds of the offset comes from the pin vias that the placement
-       estimate leaves out, the rest is not traced; the taps are trimmed 5.1 ps early at SS and 4.0
-       ps at FF (fabric record 20).
+       estimate leaves out, the rest is not traced. Trimmed 5.1 and 4.0 ps early by global route's
+       reading (fabric record 20), the routed flops came 8.7 and 10.1 ps early (fabric record 21),
+       so the taps now aim at the extracted database, 6.8 ps late at SS and 3.1 ps at FF.
    * - S8
      - The rule that puts a fabric spare flop on chain 32 or 33 by the lower or upper half of the
        die is undefined for the 17 sites on the die's centre line (y about 94.7).
