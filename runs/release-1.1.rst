@@ -12,6 +12,11 @@ check compared the locked files and passed at both levels in every sign-off run.
 The fabric's final database: tiles in grey, spare clusters in magenta (drawn larger than they
 are), clock wires in red.
 
+.. image:: release-1.1-tile.png
+   :width: 60%
+
+The tile's final database of the same run.
+
 How the run went
 ----------------
 
@@ -280,7 +285,9 @@ and the fabric at ``-j 4``, from 21:34:
 
 The tile's run took 16 minutes and the fabric's 28 (its DRC check 1,675 s). The record check
 compared every figure with ``runs/signoff.csv`` as this release's sign-off wrote it and found each
-within its tolerance. Nothing stands in ``signoff/pending``.
+within its tolerance. ``signoff/pending`` was empty for both runs; it now lists the two misses
+of this release (the single clean-checkout run and the fabric's ECO rehearsal), neither under
+``wsf_tile`` or ``wsf_fabric``.
 
 Spare cells and the ECO rehearsals
 ----------------------------------

@@ -105,6 +105,13 @@ through the configuration decoder's ``u_config`` gates to ``u_distributor/skid_d
 after the ECO stage's Vt swaps. Its cause against release 1.0's +19.3 ps was not traced in this
 run.
 
+.. image:: 21-candidate-port-skew.png
+   :width: 100%
+
+The first candidate's final fabric (drawn from the copy that the fabric's ECO rehearsal started
+from): tiles in grey, spare clusters in magenta, drawn larger than they are, clock wires in red.
+The port skew failure lies at the west strip's scan input, where ``spare_sdfh_4`` heads chain 33.
+
 What was not run
 ----------------
 

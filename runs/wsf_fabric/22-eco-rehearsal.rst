@@ -21,6 +21,13 @@ wiring, the interface specification's register table and the ``config`` testbenc
 now writes ``IDLE_HOLD`` 1 in an idle fabric, checks ``fabric_idle`` low for 80 cycles, and
 checks it high again within 60 cycles of ``IDLE_HOLD`` 0.
 
+.. image:: 22-eco-rehearsal.png
+   :width: 100%
+
+The patched fabric with the wires of the fourth route round (``flow/eco/picture.py``): the
+changed nets in blue and the held nets routed again in orange, all in the central channel's west
+segment between the configuration decoder, the distributor and the idle detector.
+
 The base
 --------
 

@@ -59,6 +59,14 @@ of 395b1d1 with the spare reach at 24 um, which no stage before the checks reads
 The floorplan check (``make tile-check``) passes on this tile with 60.7% at floorplan and every
 point within 22.5 um.
 
+.. image:: 18-spare-changes.png
+   :width: 70%
+
+The same clusters in release 1.1's tile placement (``make signoff`` of 1e05163 at eight threads,
+not this record's run at two threads, of which no picture was kept). The flow's picture draws
+every cell alike, so the clusters are not marked; the monitor keep-out is the blue square in the
+northeast corner.
+
 Reach measured to a cluster's farthest cell
 -------------------------------------------
 
