@@ -1,10 +1,15 @@
 Release 1.1: sign-off, hand-off and release runs with spare cells and the planned fabric clock
 ==============================================================================================
 
-Release 1.1 is commit 5b59122. It adds spare cells at both levels, the fabric top's planned clock
-and the metal-only ECO stage to release 1.0.1. The runs below were made in one fresh clone of main
-beside the locked limits, at the flow's fixed thread counts (tile eight, fabric twelve). The lock
-check compared the locked files and passed at both levels in every sign-off run.
+Release 1.1 is commit 670a371. It adds spare cells at both levels, the fabric top's planned clock
+and the metal-only ECO stage to release 1.0.1. One ``make signoff`` built and signed off both
+levels from a clean clone of main at that commit, beside the locked limits, at the flow's fixed
+thread counts (tile eight, fabric twelve), and the hand-off and both release runs followed in the
+same clone. The lock check compared the locked files and passed at both levels in every sign-off
+run. Between 5b59122, on which the release was first declared, and 670a371 only documents,
+records, ``signoff/pending`` and two files of the ECO stage changed, none of them an input of
+either level's flow or sign-off, and the clean run wrote the same layouts as the runs at 5b59122
+(below).
 
 .. image:: release-1.1-fabric.png
    :width: 100%
@@ -15,25 +20,55 @@ are), clock wires in red.
 .. image:: release-1.1-tile.png
    :width: 60%
 
-The tile's final database of the same run.
+The tile's final database of the same layout.
 
-How the run went
-----------------
+The clean-checkout run
+----------------------
 
-This release does not come from a single ``make signoff``. The first one, at commit 1e05163,
-built both levels from the RTL, signed the tile off and failed the fabric on the port skew of the
-spare flop that heads scan chain 33 (``runs/wsf_fabric/21-candidate-port-skew.rst``). The tree
-stage was fixed (commits f71e3eb and b87945e), the clone was moved to b87945e, and ``make
-signoff`` ran again in the same clone. Its stage keys found every tile stage and the fabric's
-synthesis to placement current, so it rebuilt the fabric from the tree stage on, ran both
-sign-offs and then the project's checks, which all passed but the spare check on the fabric's
-final database (below). The final stage was fixed (commit 5b59122) and run again in the clone,
-followed by the fabric's sign-off and the checks that read the final database's cells, and then
-the hand-off and the release runs. Between 1e05163 and 5b59122 the flow changed only in those two
-stages, besides the ECO stage, documents and records. A single clean-checkout ``make signoff`` of
-the release commit has therefore not been run.
+``git clone`` of main, ``git checkout 670a371``, ``build`` a link to an empty folder, then ``make
+signoff``: exit 0 after 2 h 11 min (22:51 to 01:02), with ``git status`` clean afterwards and
+``runs/signoff.csv`` as committed, so every figure that the two sign-offs recorded came out as
+the release's. The tile's and the fabric's final DEF and netlist are byte for byte those of the
+runs at 5b59122, and their streams the same record for record, the date fields of the library
+and structure headers aside; so are the tile's parasitics (their date line aside) and its
+Liberty views and abstract.
 
-.. list-table:: wall times
+.. list-table:: wall times of the clean-checkout run (670a371)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - step
+     - start
+     - wall time
+   * - ``make signoff``: the tile, synthesis to views
+     - 22:51
+     - 46 min
+   * - the fabric, synthesis to GDS, with the tile's sign-off beside it (16 min)
+     - 23:38
+     - 50 min
+   * - the fabric's sign-off
+     - 00:28
+     - 9 min
+   * - the project's checks
+     - 00:37
+     - 25 min
+   * - ``make handoff -j3``, with both ``--release`` runs beside it
+     - 01:02
+     - 41 min (the release runs 16 and 28 min)
+
+Before it, the release had been signed off in one clone over three ``make`` runs. The first one, at
+commit 1e05163, built both levels from the RTL, signed the tile off and failed the fabric on the
+port skew of the spare flop that heads scan chain 33 (``runs/wsf_fabric/21-candidate-port-
+skew.rst``). The tree stage was fixed (commits f71e3eb and b87945e), the clone was moved to b87945e,
+and ``make signoff`` ran again in the same clone. Its stage keys found every tile stage and the
+fabric's synthesis to placement current, so it rebuilt the fabric from the tree stage on, ran both
+sign-offs and then the project's checks, which all passed but the spare check on the fabric's final
+database (below). The final stage was fixed (commit 5b59122) and run again in the clone, followed by
+the fabric's sign-off and the checks that read the final database's cells, and then the hand-off and
+the release runs. Between 1e05163 and 5b59122 the flow changed only in those two stages, besides the
+ECO stage, documents and records. That is why the clean-checkout run above was made.
+
+.. list-table:: wall times of the earlier runs
    :header-rows: 1
    :widths: 60 20 20
 
@@ -185,15 +220,11 @@ The project's checks
      - passed
      - passed
 
-The second ``make signoff``'s checks all passed but the spare check, which failed the fabric's
-final database: 833 spare gates and ties had dont_touch 0. The fabric's final stage reads the ECO
-stage's DEF, which does not carry the flag, while the tile's final stage keeps its database. The
-final stage now sets the flag again (commit 5b59122). That stage was run again in the clone at
-5b59122, the only stage whose inputs changed. Its DEF and netlist are the same as before, byte for
-byte, so the fabric's sign-off was run again on the new database (``--record``), and the spare,
-SLVT, channel and utilization checks were run again. The scan shift, flat timing, clock spread,
-IR at each placement and four-state checks are those of the database before the fix, whose
-layout and netlist are the same.
+Every check above ran in the clean-checkout run at 670a371, on its final databases, and passed
+with these figures (``make -k checks check-flat-timing check-ir-levels``, 25 minutes). In the
+earlier runs the second ``make signoff``'s spare check had failed the fabric's final database:
+833 spare gates and ties had dont_touch 0, since the fabric's final stage reads the ECO stage's
+DEF, which does not carry the flag. The final stage sets the flag again since commit 5b59122.
 
 Flat hold at FF is 1.6 ps below release 1.0's, on the core inputs into the tiles. At FF the
 routed top's flops stand 3.0 ps before the tiles' registers, and those inputs' budgets count from
@@ -250,15 +281,20 @@ The release 1.0 figures at the tree stage and global route are those of fabric r
 Hand-off
 --------
 
-``make handoff -j3`` ran in the clone at 5b59122 from 21:34 to 22:16, exit 0, and wrote 54 files.
-Its manifest reads:
+``make handoff -j3`` ran in the clean clone at 670a371 from 01:02 to 01:43, exit 0, and wrote 54
+files. Its manifest reads:
 
 .. code-block:: text
 
-   # Juliet-WSF hand-off, built from commit 5b59122970935b705a7ffde3123394735ccd4b28
+   # Juliet-WSF hand-off, built from commit 670a37100a1f8eddf9aa6f49c7c62905cbbba0a2
    # the tree was clean
    # sign-off of wsf_tile: PASS, its 31 inputs unchanged
    # sign-off of wsf_fabric: PASS, its 35 inputs unchanged
+
+Against the hand-off built at 5b59122, 45 of the 54 files have the same sha256. The nine others
+are the two streams and six parasitics files, which differ only in their date fields, and the
+stream check's report, which names the clone's path. Every Liberty view, abstract and netlist is
+the same, and so are the view checks' reports.
 
 Every view check passed, every item at every corner within its 3 ps tolerance. The worst
 difference between the views and the netlist, over SS, TT and FF, was 1.44 ps (tile) and 1.29 ps
@@ -270,9 +306,9 @@ outputs +26.25 ps at the tile (``core_pop_valid[1]``) and +39.84 ps at the fabri
 Release runs
 ------------
 
-``signoff run signoff/NAME.toml --release`` ran at both levels in the clone at 5b59122, beside
-the hand-off, each with its own ``--out`` folder (``build/release/NAME``), the tile at ``-j 3``
-and the fabric at ``-j 4``, from 21:34:
+``signoff run signoff/NAME.toml --release`` ran at both levels in the clean clone at 670a371,
+beside the hand-off, each with its own ``--out`` folder (``build/release/NAME``), the tile at
+``-j 3`` and the fabric at ``-j 4``, from 01:02:
 
 .. code-block:: text
 
@@ -283,11 +319,11 @@ and the fabric at ``-j 4``, from 21:34:
    PASS  record       24 of 24 items passed, 0 s
    SIGNOFF PASS wsf_fabric: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The tile's run took 16 minutes and the fabric's 28 (its DRC check 1,675 s). The record check
-compared every figure with ``runs/signoff.csv`` as this release's sign-off wrote it and found each
-within its tolerance. ``signoff/pending`` was empty for both runs; it now lists the two misses
-of this release (the single clean-checkout run and the fabric's ECO rehearsal), neither under
-``wsf_tile`` or ``wsf_fabric``.
+The tile's run took 16 minutes and the fabric's 28 (its DRC check 1,659 s). The record check
+compared every figure with ``runs/signoff.csv`` as the clean run's sign-off wrote it, which is the
+file as committed, and found each within its tolerance. The runs at 5b59122 had given the same
+verdicts (tile 16 minutes, fabric 28). ``signoff/pending`` lists no row under ``wsf_tile`` or
+``wsf_fabric``.
 
 Spare cells and the ECO rehearsals
 ----------------------------------
@@ -317,9 +353,4 @@ release's fabric.
 What was not run
 ----------------
 
-- A single ``make signoff`` from a clean checkout of 5b59122.
-- The fabric's ECO rehearsal to the end, and any rehearsal on this release's fabric.
-- The project's scan shift, flat timing, clock spread, IR at each placement and four-state checks
-  on the fabric's final database after the dont_touch fix: they ran on the database before it,
-  whose DEF and netlist are the same.
 - The spare flops' scan route was not estimated (design review S9).
