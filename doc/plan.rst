@@ -1680,7 +1680,7 @@ threads. Their sign-off goes to ``build/signoff/eco_tile`` and ``build/signoff/e
    * - map
      - compares the changed netlist with the base's, finds where the change enters, builds the
        patch logic, maps it onto the kinds of spare cell that the base holds and gives each gate
-       the nearest free spare, and writes the connection changes
+       the nearest free spare, counting the wiring around it, and writes the connection changes
    * - route
      - makes the changes on the base, routes the changed nets alone with every other net held,
        and writes the new routes into the patched database
@@ -1715,6 +1715,14 @@ since a spare flop on a deque's gated clock passes the mapper's simulation, whic
 and fails in the gate-level runs. The spare keeps its name. The sign-off's equivalence check pairs
 it with the register by its next state, while a renamed cell would count as one removed and one
 added in the frozen comparison.
+
+Nearest counts the wiring that the base already has around a spare. For each spare,
+``flow/eco/wiring.py`` reads from the base's DEF the share of the routing tracks that signal and
+clock wires take on each of M2 to M5 within 15 um, and the mapper adds to the spare's distance
+400 um for the whole of the tracks on the busiest layer above a share of 0.35 (60% full costs as
+much as 100 um further away). On the fabric's first rehearsal, which took the nearest spares
+without that charge, every router marker lay in the central channel's west segment where the
+busiest layer was 47% to 76% full, while the vertical channels' spares stand at 35% or less.
 
 The router is given the changed nets alone. In its own incremental mode it takes every net of
 each region again and needs pin access for all of them with every wire in place, which it did not

@@ -135,7 +135,7 @@ $(ECO_BUILD)/base/6_final.odb: $(ECO_BUILD)/base.key
 
 # Mapping: the base's netlist, cells and slacks, the changed netlist linked flat, then the mapper
 $(eval $(call eco_key,map,$(ECO_BUILD)/base/6_final.odb $(ECO_BUILD)/synth/1_synth.v $(ECO_DIR)/export.tcl \
-  $(ECO_DIR)/flatten.tcl $(ECO_DIR)/eco_map.py $(ECO_DIR)/netlist.py $(ECO_LOAD) $(ECO_CORNERS) $(ECO_FUNC_SDC),$(ECO_LEVEL)))
+  $(ECO_DIR)/flatten.tcl $(ECO_DIR)/eco_map.py $(ECO_DIR)/netlist.py $(ECO_DIR)/wiring.py $(ECO_LOAD) $(ECO_CORNERS) $(ECO_FUNC_SDC),$(ECO_LEVEL)))
 $(ECO_BUILD)/map/changes.tcl: $(ECO_BUILD)/map.key
 	rm -rf $(@D)
 	mkdir -p $(@D)
@@ -146,8 +146,10 @@ $(ECO_BUILD)/map/changes.tcl: $(ECO_BUILD)/map.key
 	ECO_LOAD=$(ECO_LOAD) TILE_ROOT=$(CURDIR) ECO_INPUT=$(abspath $(ECO_BUILD)/synth/1_synth.v) ECO_TOP=$(ECO_LEVEL) \
 	  ECO_OUTPUT=$(abspath $(@D))/changed.v FLOW_HOME=$(FLOW_HOME) \
 	  $(ECO_OPENROAD) $(ECO_DIR)/flatten.tcl > $(@D)/flatten.log 2>&1 || { tail -20 $(@D)/flatten.log; exit 1; }
+	python3 $(ECO_DIR)/wiring.py $(ECO_BUILD)/base/6_final.def --spares 'spare_*' --output $(@D)/wiring.txt
 	python3 $(ECO_DIR)/eco_map.py --base $(@D)/base.v --cells $(@D)/cells.tsv --slacks $(@D)/slacks.tsv \
 	  --changed $(@D)/changed.v --liberty $(ECO_LIBERTY) --ignore 'port:scan_out*' --spares 'spare_*' --name $(ECO) --output $(@D) \
+	  --wiring $(@D)/wiring.txt \
 	  > $(@D)/map.log 2>&1 || { tail -30 $(@D)/map.log; exit 1; }
 	@grep '^\[INFO ECO' $(@D)/map.log || true
 eco-map: $(ECO_BUILD)/map/changes.tcl
