@@ -20,6 +20,10 @@ ECO_BASE_wsf_tile := build/wsf_tile/final
 ECO_BASE_wsf_fabric := build/wsf_fabric/final
 ECO_BASE ?= $(ECO_BASE_$(ECO_LEVEL))
 
+# Distance in um that the mapper charges a spare for the whole of the tracks around it taken
+# (flow/eco/eco_map.py, wiring_charge)
+ECO_WIRING_CHARGE ?= 400
+
 ECO_SOURCES := $(sort $(wildcard rtl/*.v tb/*.sv tb/*.v model/*.sv views/*.v doc/*.rst)) designs/$(ECO_LEVEL).json
 ECO_PLATFORM := $(FLOW_HOME)/platforms/asap7
 ECO_LIBERTY := $(sort $(foreach vt,RVT LVT SLVT,$(wildcard $(ECO_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
@@ -135,7 +139,7 @@ $(ECO_BUILD)/base/6_final.odb: $(ECO_BUILD)/base.key
 
 # Mapping: the base's netlist, cells and slacks, the changed netlist linked flat, then the mapper
 $(eval $(call eco_key,map,$(ECO_BUILD)/base/6_final.odb $(ECO_BUILD)/synth/1_synth.v $(ECO_DIR)/export.tcl \
-  $(ECO_DIR)/flatten.tcl $(ECO_DIR)/eco_map.py $(ECO_DIR)/netlist.py $(ECO_DIR)/wiring.py $(ECO_LOAD) $(ECO_CORNERS) $(ECO_FUNC_SDC),$(ECO_LEVEL)))
+  $(ECO_DIR)/flatten.tcl $(ECO_DIR)/eco_map.py $(ECO_DIR)/netlist.py $(ECO_DIR)/wiring.py $(ECO_LOAD) $(ECO_CORNERS) $(ECO_FUNC_SDC),$(ECO_LEVEL) $(ECO_WIRING_CHARGE)))
 $(ECO_BUILD)/map/changes.tcl: $(ECO_BUILD)/map.key
 	rm -rf $(@D)
 	mkdir -p $(@D)
@@ -149,7 +153,7 @@ $(ECO_BUILD)/map/changes.tcl: $(ECO_BUILD)/map.key
 	python3 $(ECO_DIR)/wiring.py $(ECO_BUILD)/base/6_final.def --spares 'spare_*' --output $(@D)/wiring.txt
 	python3 $(ECO_DIR)/eco_map.py --base $(@D)/base.v --cells $(@D)/cells.tsv --slacks $(@D)/slacks.tsv \
 	  --changed $(@D)/changed.v --liberty $(ECO_LIBERTY) --ignore 'port:scan_out*' --spares 'spare_*' --name $(ECO) --output $(@D) \
-	  --wiring $(@D)/wiring.txt \
+	  --wiring $(@D)/wiring.txt --wiring-charge $(ECO_WIRING_CHARGE) \
 	  > $(@D)/map.log 2>&1 || { tail -30 $(@D)/map.log; exit 1; }
 	@grep '^\[INFO ECO' $(@D)/map.log || true
 eco-map: $(ECO_BUILD)/map/changes.tcl
@@ -186,7 +190,8 @@ $(ECO_ROUTE)/eco.odb: $(ECO_BUILD)/route.key
 	  || { tail -30 $(@D)/apply.log; exit 1; }
 	@grep '^\[INFO ECO' $(@D)/apply.log || true
 	$(ECO_ROUTE_ENV) python3 $(ECO_DIR)/route.py --patched $(@D)/patched.odb --base $(ECO_BUILD)/base/6_final.odb \
-	  --changes $(ECO_BUILD)/map/changes.tcl --lef $(firstword $(ECO_LEFS)) --folder $(@D) --rounds $(ECO_ROUTE_ROUNDS) -- $(ECO_OPENROAD)
+	  --changes $(ECO_BUILD)/map/changes.tcl --lef $(firstword $(ECO_LEFS)) --cell-lef $(wordlist 2,$(words $(ECO_LEFS)),$(ECO_LEFS)) \
+	  --folder $(@D) --rounds $(ECO_ROUTE_ROUNDS) -- $(ECO_OPENROAD)
 	mv $(@D)/eco.new.def $(@D)/eco.def
 	mv $(@D)/eco.new.v $(@D)/eco.v
 	mv $(@D)/eco.new.odb $@

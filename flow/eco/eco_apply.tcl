@@ -56,6 +56,14 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# Each net's pins before the change: a net of the base that only gains pins keeps its wires, and
+# only a branch to its new pins is routed (flow/eco/route.py)
+proc eco_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+}
+set pins_before {}
+foreach net [$block getNets] { dict set pins_before [$net getName] [eco_pins $net] }
+
 source $::env(ECO_CHANGES)
 foreach name $eco_cells {
   set inst [eco_find Inst $name]
@@ -63,11 +71,22 @@ foreach name $eco_cells {
 }
 
 set nets {}
+set branches 0
 foreach name $eco_nets {
   set net [eco_find Net $name]
   lappend nets $net
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  if {[$net getWire] eq "NULL"} continue
+  set before [expr {[dict exists $pins_before [$net getName]] ? [dict get $pins_before [$net getName]] : {}}]
+  set now [eco_pins $net]
+  set lost 0
+  foreach pin $before { if {$pin ni $now} { incr lost } }
+  if {[llength $before] && !$lost && [llength $now] > [llength $before]} {
+    incr branches
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
 }
+puts "\[INFO ECO-3\] $branches nets only gain pins and keep their wires"
 puts "\[INFO ECO-3\] [llength $nets] nets to route: [join [lmap net $nets { $net getName }] {, }]"
 
 set moved 0

@@ -138,6 +138,77 @@ def touched_nets(path):
     return names
 
 
+def as_special(header, kind, statements, rules, widths, units):
+    """A net's regular routing statements as special wiring under the same header."""
+    rule = re.search(r'\+ NONDEFAULTRULE (\S+)', header)
+    special = []
+    shapes = []
+    for tokens in statements:
+        layer = tokens[0]
+        width = rules[rule.group(1)][layer] / units if rule else widths[layer]
+        # TAPER returns a rule's wire to the default width from that point on.
+        if tokens[1:2] == ['TAPER']:
+            tokens = [layer] + tokens[2:]
+            width = widths[layer]
+        elif tokens[1:2] == ['TAPERRULE']:
+            width = rules[tokens[2]][layer] / units
+            tokens = [layer] + tokens[3:]
+        wires, rectangles = special_statement(tokens, width, units)
+        special.extend(wires)
+        shapes.extend(rectangles)
+    header = re.sub(r'\+ NONDEFAULTRULE \S+', '', header)
+    text = header
+    if special:
+        text += '\n  + %s %s' % (kind, '\n    NEW '.join(special))
+    for shape in shapes:
+        text += '\n  + ' + shape
+    return text + ' ;\n'
+
+
+# Suffix of the held copy of a branch net's own wires in the scratch DEF
+HELD = '__eco_held'
+
+
+def statement_points(tokens):
+    """The points of a routing statement, with * resolved."""
+    points = []
+    position = 1
+    while position < len(tokens):
+        if tokens[position] == '(':
+            end = tokens.index(')', position)
+            x, y = tokens[position + 1:position + 3]
+            x = points[-1][0] if x == '*' else int(x)
+            y = points[-1][1] if y == '*' else int(y)
+            points.append((x, y))
+            position = end + 1
+        elif tokens[position] == 'RECT':
+            position = tokens.index(')', position) + 1
+        else:
+            position += 1
+    return points
+
+
+def branch_nets(arguments):
+    """Branch nets (flow/eco/route.py): name to its anchor box, its routing statements in the
+    patched DEF (the base's wires) and the connections that the router is given."""
+    if not arguments.branches:
+        return {}
+    branches = {}
+    for line in open(arguments.branches):
+        words = line.split()
+        branches[words[0]] = {'box': [int(value) for value in words[1:5]], 'pins': words[5:]}
+    _, nets, _, _ = read_def(arguments.patched)
+    for block in nets:
+        name = net_name(block)
+        if name in branches:
+            header, kind, statements = split_net(block)
+            branches[name].update(header=header, kind=kind, statements=statements, raw=block[0].split()[1])
+    missing = [name for name in branches if 'statements' not in branches[name]]
+    if missing:
+        sys.exit('branch nets without wires in %s: %s' % (arguments.patched, ', '.join(missing)))
+    return branches
+
+
 def hold(arguments):
     widths = lef_widths(arguments.lef)
     head, nets, tail, rules = read_def(arguments.input)
@@ -146,38 +217,31 @@ def hold(arguments):
         if line.startswith('UNITS DISTANCE MICRONS'):
             units = int(line.split()[3])
     touched = touched_nets(arguments.changes)
+    branches = branch_nets(arguments)
     kept, held = [], []
     for block in nets:
         header, kind, statements = split_net(block)
+        name = net_name(block)
+        if name in touched and name in branches:
+            # A branch net: its new pins and one anchor pin go to the router, and the base's
+            # wires are held under another name, less the statements that reach into the anchor
+            # cell, so that the router can reach the anchor pin
+            branch = branches[name]
+            pins = ' '.join('( %s )' % pin.replace('|', ' ') for pin in branch['pins'])
+            kept.append('- %s %s + USE SIGNAL ;\n' % (branch['raw'], pins))
+            x1, y1, x2, y2 = branch['box']
+            away = [tokens for tokens in branch['statements']
+                    if not any(x1 <= x <= x2 and y1 <= y <= y2 for x, y in statement_points(tokens))]
+            if away:
+                held.append(as_special('- %s%s + USE SIGNAL' % (branch['raw'], HELD), branch['kind'], away, rules, widths, units))
+            continue
         if kind is None:
             kept.append(block)
             continue
-        if net_name(block) in touched:
+        if name in touched:
             kept.append(header + ' ;\n')
             continue
-        rule = re.search(r'\+ NONDEFAULTRULE (\S+)', header)
-        special = []
-        shapes = []
-        for tokens in statements:
-            layer = tokens[0]
-            width = rules[rule.group(1)][layer] / units if rule else widths[layer]
-            # TAPER returns a rule's wire to the default width from that point on.
-            if tokens[1:2] == ['TAPER']:
-                tokens = [layer] + tokens[2:]
-                width = widths[layer]
-            elif tokens[1:2] == ['TAPERRULE']:
-                width = rules[tokens[2]][layer] / units
-                tokens = [layer] + tokens[3:]
-            wires, rectangles = special_statement(tokens, width, units)
-            special.extend(wires)
-            shapes.extend(rectangles)
-        header = re.sub(r'\+ NONDEFAULTRULE \S+', '', header)
-        text = header
-        if special:
-            text += '\n  + %s %s' % (kind, '\n    NEW '.join(special))
-        for shape in shapes:
-            text += '\n  + ' + shape
-        held.append(text + ' ;\n')
+        held.append(as_special(header, kind, statements, rules, widths, units))
     # Blockages that keep a net routed again off the place of its earlier marker
     extra = []
     if arguments.blockages:
@@ -222,6 +286,7 @@ def encode(arguments):
     """The changed nets' routes of the routed DEF as dbWireEncoder commands."""
     _, nets, _, _ = read_def(arguments.input)
     touched = touched_nets(arguments.changes)
+    branches = branch_nets(arguments)
     found = set()
     with open(arguments.output, 'w') as handle:
         handle.write('# generated by flow/eco/hold.py from %s\n' % arguments.input)
@@ -234,7 +299,13 @@ def encode(arguments):
                 continue
             found.add(name)
             handle.write('eco_wire_begin {%s}\n' % name)
-            for tokens in statements:
+            # A branch net keeps the base's wires, and the new branch is added to them
+            if name in branches:
+                kind_old = branches[name]['kind']
+                statements = [(kind_old, tokens) for tokens in branches[name]['statements']] + [(kind, tokens) for tokens in statements]
+            else:
+                statements = [(kind, tokens) for tokens in statements]
+            for kind, tokens in statements:
                 if tokens[1:2] in (['TAPER'], ['TAPERRULE'], ['MASK']):
                     sys.exit('net %s: %s in a new route is not read back' % (name, tokens[1]))
                 handle.write('eco_wire_path %s %s\n' % (tokens[0], kind))
@@ -265,6 +336,8 @@ def main():
     parser.add_argument('--changes', required=True)
     parser.add_argument('--lef', help='technology LEF, for the default wire widths')
     parser.add_argument('--blockages', help='routing blockages to add, a line each: layer x1 y1 x2 y2 in um')
+    parser.add_argument('--branches', help='branch nets, a line each: name, anchor box in DEF units, then inst|pin of each connection to route')
+    parser.add_argument('--patched', help='patched DEF that holds the branch nets\' own wires')
     parser.add_argument('--output', required=True)
     arguments = parser.parse_args()
     if arguments.mode == 'hold':

@@ -35,6 +35,65 @@ def markers(path):
     return found
 
 
+def same_net(marker):
+    """A router marker between a branch net and the held copy of its own base wires, which are
+    one net once the branch is written back, is no marker."""
+    nets = {name[:-len(hold.HELD)] if name.endswith(hold.HELD) else name for name in marker['nets']}
+    return len(nets) == 1 and len(marker['nets']) == 2 and not marker['cells']
+
+
+def find_branches(base_def, patched_def, changed, cell_lefs, output):
+    """Changed nets that only gain pins keep the base's wires (flow/eco/eco_apply.tcl). Each is
+    routed as a branch: its new pins and the base pin nearest them, the anchor, whose cell's
+    box is written beside it. Returns the names."""
+    sizes = {}
+    for path in cell_lefs:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ['MACRO']:
+                macro = words[1]
+            elif macro and words[:1] == ['SIZE']:
+                sizes[macro] = (float(words[1]), float(words[3]))
+    head, patched, _, _ = hold.read_def(patched_def)
+    units = next(float(line.split()[3]) for line in head if line.startswith('UNITS DISTANCE MICRONS'))
+    places = {}
+    for line in head:
+        match = re.match(r'^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)', line)
+        if match:
+            places[match.group(1)] = (match.group(2), int(match.group(3)), int(match.group(4)))
+    _, base, _, _ = hold.read_def(base_def)
+    connections = re.compile(r'\(\s*(\S+)\s+(\S+)\s*\)')
+    base_pins = {}
+    for block in base:
+        name = hold.net_name(block)
+        if name in changed:
+            base_pins[name] = connections.findall(hold.split_net(block)[0])
+    found = []
+    lines = []
+    for block in patched:
+        name = hold.net_name(block)
+        header, kind, _ = hold.split_net(block)
+        if name not in changed or kind is None or name not in base_pins:
+            continue
+        pins = connections.findall(header)
+        new = [pin for pin in pins if pin not in base_pins[name]]
+        anchors = [pin for pin in base_pins[name] if pin[0] in places]
+        if not new or not anchors or any(pin not in pins for pin in base_pins[name]):
+            continue
+        points = [places[pin[0]][1:] for pin in new if pin[0] in places]
+        middle = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        anchor = min(anchors, key=lambda pin: abs(places[pin[0]][1] - middle[0]) + abs(places[pin[0]][2] - middle[1]))
+        master, x, y = places[anchor[0]]
+        width, height = sizes.get(master, (0.0, 0.0))
+        box = (x, y, x + round(width * units), y + round(height * units))
+        lines.append('%s %d %d %d %d %s\n' % (name, *box, ' '.join('%s|%s' % pin for pin in new + [anchor])))
+        found.append(name)
+    with open(output, 'w') as handle:
+        handle.writelines(lines)
+    return found
+
+
 def key(marker):
     return (marker['type'], marker['where'], tuple(sorted(marker['nets'])), tuple(sorted(marker['cells'])))
 
@@ -67,6 +126,7 @@ def main():
     parser.add_argument('--lef', required=True)
     parser.add_argument('--folder', required=True)
     parser.add_argument('--rounds', type=int, default=4)
+    parser.add_argument('--cell-lef', nargs='*', default=[], help='cell LEFs, for the anchor cells\' sizes')
     parser.add_argument('command', nargs='+', help='OpenROAD command line, without the script')
     arguments = parser.parse_args()
 
@@ -75,6 +135,12 @@ def main():
     changed = hold.touched_nets(arguments.changes)
     routed = set(changed)
     base_markers = {}
+    # Changed nets that only gain pins keep their wires and are routed as branches
+    branches_file = os.path.join(os.path.abspath(arguments.folder), 'branches.txt')
+    branches = find_branches(os.path.splitext(arguments.base)[0] + '.def', patched_def, changed, arguments.cell_lef, branches_file)
+    print('[INFO ECO-4] %d nets keep their wires and are routed as branches from their nearest pin: %s' %
+          (len(branches), ', '.join(sorted(branches)) or 'none'))
+    branch_options = ['--branches', branches_file, '--patched', patched_def]
 
     # A round whose inputs are those of an earlier run of the stage is read back, not run again
     digest = hashlib.sha256()
@@ -101,9 +167,16 @@ def main():
             stamp = hashlib.sha256((stamp + json.dumps([sorted(to_route), blockages])).encode()).hexdigest()
         folder = os.path.abspath(os.path.join(arguments.folder, 'round%d' % round_number))
         outcome = os.path.join(folder, 'outcome.json')
+        if os.path.exists(outcome):
+            earlier = json.load(open(outcome))
+            if earlier['stamp'] == stamp and earlier['nets'] == sorted(to_route) and earlier.get('router'):
+                found = earlier['found']
+                print('[INFO ECO-4] round %d: read back from an earlier run, %d router markers' % (round_number, len(found)))
+                after_router_markers(found, to_route, routed, blockages, current_def, round_number)
+                continue
         if os.path.exists(outcome) and os.path.exists(os.path.join(folder, 'eco.odb')):
             earlier = json.load(open(outcome))
-            if earlier['stamp'] == stamp and earlier['nets'] == sorted(to_route):
+            if earlier['stamp'] == stamp and earlier['nets'] == sorted(to_route) and not earlier.get('router'):
                 found = earlier['found']
                 print('[INFO ECO-4] round %d: read back from an earlier run, %d markers between nets' % (round_number, len(found)))
                 current_odb = os.path.join(folder, 'eco.odb')
@@ -122,7 +195,7 @@ def main():
             handle.writelines('%s %.4f %.4f %.4f %.4f\n' % tuple(box[:5]) for box in blockages)
         held = os.path.join(folder, 'held.def')
         subprocess.run([sys.executable, hold.__file__, 'hold', '--input', current_def, '--changes', listing,
-                        '--lef', arguments.lef, '--blockages', blocked, '--output', held], check=True)
+                        '--lef', arguments.lef, '--blockages', blocked, '--output', held] + branch_options, check=True)
 
         # Route of this round's nets alone
         routed_def = os.path.join(folder, 'held_routed.def')
@@ -132,26 +205,23 @@ def main():
         if not os.path.exists(report) or not os.path.exists(routed_def):
             sys.exit('round %d: the router stopped without a result (%s)' % (round_number, os.path.join(folder, 'route.log')))
         found = markers(report)
-        print('[INFO ECO-4] round %d: %d nets routed, %d router markers' % (round_number, len(to_route), len(found)))
+        alike = [marker for marker in found if same_net(marker)]
+        found = [marker for marker in found if not same_net(marker)]
+        for marker in found:
+            marker['nets'] = [name[:-len(hold.HELD)] if name.endswith(hold.HELD) else name for name in marker['nets']]
+        print('[INFO ECO-4] round %d: %d nets routed, %d router markers (and %d between a branch and its own held wires)' %
+              (round_number, len(to_route), len(found), len(alike)))
         if found:
-            # The router's own markers lie between nets that it routes or on a blockage that a
-            # net needs (an M2 blockage by a pin it must reach). Such a blockage is dropped, and
-            # the held net of its marker is routed again instead; every net named is routed again.
-            for marker in found:
-                box = marker_box(marker)
-                for blockage in [blockage for blockage in blockages if box and overlap(blockage, box)]:
-                    blockages.remove(blockage)
-                    print('[INFO ECO-4] round %d: blockage at %s dropped, its nets routed again: %s' %
-                          (round_number, ' '.join(str(value) for value in blockage[:5]), ', '.join(blockage[5:])))
-                    to_route |= set(blockage[5:])
-            to_route |= {net for marker in found for net in marker['nets']} - SUPPLIES
-            routed |= to_route
+            # Written down, so that a later run of the stage reads the round back
+            with open(outcome, 'w') as handle:
+                json.dump({'stamp': stamp, 'nets': sorted(to_route), 'found': found, 'router': True}, handle)
+            after_router_markers(found, to_route, routed, blockages, current_def, round_number)
             continue
 
         # Routes written back, then the whole database checked around them
         wires = os.path.join(folder, 'wires.tcl')
         subprocess.run([sys.executable, hold.__file__, 'encode', '--input', routed_def, '--changes', listing,
-                        '--output', wires], check=True)
+                        '--output', wires] + branch_options, check=True)
         spliced = os.path.join(folder, 'eco.odb')
         if run(arguments.command, os.path.join(scripts, 'eco_splice.tcl'),
                dict(os.environ, ECO_INPUT=current_odb, ECO_WIRES=wires, ECO_OUTPUT=spliced),
@@ -200,6 +270,32 @@ def main():
             return
         to_route = take_up(found, routed, blockages, round_number)
     sys.exit('markers remain after %d rounds' % arguments.rounds)
+
+
+def after_router_markers(found, to_route, routed, blockages, current_def, round_number):
+    """The next round after one that the router left with its own markers. Those lie between
+    nets that it routes, against held wiring or on a blockage that a net needs (an M2 blockage
+    by a pin it must reach). Such a blockage is dropped, and the held net of its marker is routed
+    again instead; every signal net named is routed again. The router repeats a round exactly, so
+    a marker that no blockage caused and whose nets it routed already (a spacing or a short
+    against supply wiring) gets a blockage on its place, as a marker of the check does, except on
+    M2, where the router reaches the cells' pins."""
+    for marker in found:
+        box = marker_box(marker)
+        nets = set(marker['nets']) - SUPPLIES
+        caused = [blockage for blockage in blockages if box and overlap(blockage, box)]
+        for blockage in caused:
+            blockages.remove(blockage)
+            print('[INFO ECO-4] round %d: blockage at %s dropped, its nets routed again: %s' %
+                  (round_number, ' '.join(str(value) for value in blockage[:5]), ', '.join(blockage[5:])))
+            to_route |= set(blockage[5:])
+        if box and not caused and nets <= to_route and box[0] != PIN_ACCESS_LAYER:
+            blockages.append([box[0], round(box[1] - 0.05, 4), round(box[2] - 0.05, 4),
+                              round(box[3] + 0.05, 4), round(box[4] + 0.05, 4)] + sorted(nets))
+            print('[INFO ECO-4] round %d: blockage on %s at %s for %s' %
+                  (round_number, box[0], ' '.join(str(value) for value in box[1:]), ', '.join(marker['nets'])))
+    to_route |= {net for marker in found for net in marker['nets']} - SUPPLIES
+    routed |= to_route
 
 
 def finish(top, folder, routed, changed):
