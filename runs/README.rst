@@ -15,7 +15,8 @@ picture where the layout was the subject.
    * - ``wsf_tile/``
      - first synthesis and the deque depth, placed trial, monitor grid, placement repair, clock
        tree, global-route congestion, routed tile, first whole sign-off run, closure, repeatability,
-       spare cells and the mapping of the listed changes onto them, the metal-only ECO rehearsal
+       spare cells and the mapping of the listed changes onto them, the metal-only ECO rehearsal and
+       its second run on release 1.1's tile
    * - ``wsf_fabric/``
      - placement on the real tile abstract, clock tree, routing, closure, planned ring links, the
        top tree's branch buffers and global route's hold cells, the planned clock of the top's

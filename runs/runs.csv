@@ -115,3 +115,4 @@ fabric-groute-17,wsf_fabric,groute,-4.9,-28.2,19.4,0,,74839,b87945e (release 1.1
 fabric-route-19,wsf_fabric,route,,,,0,0 (6 iterations),74839,b87945e (release 1.1)
 fabric-eco-9,wsf_fabric,eco,9.7,0,8.6,0,0 (45 Vt swaps and four clock buffer steps; no cell added),74839,b87945e (release 1.1)
 fabric-final-11,wsf_fabric,final,4.3,0,12.5,0,0,74839,5b59122 (release 1.1; SIGNOFF PASS; the final stage of b87945e again with dont_touch on the spares)
+tile-metal-eco-2,wsf_tile,metal eco,9.5,0,15.6,,0,7006,e633c4f (STEAL_ENABLE on release 1.1's tile with the wiring charge; 4 route rounds; SIGNOFF PASS; tile record 19)

@@ -1,0 +1,106 @@
+Tile ECO rehearsal again, on release 1.1's tile, with the wiring charge
+======================================================================
+
+The tile's rehearsal (``STEAL_ENABLE``, record 17) ran again on the released tile with the stage
+of commit e633c4f, whose mapper counts the wiring around each spare (``doc/plan.rst``, Metal-only
+ECOs): ``make eco-rehearsal-tile ECO_BASE=FOLDER ECO_THREADS=3``, where FOLDER is the final stage
+of release 1.1's tile as the runs at 5b59122 built it (the clean-checkout run at 670a371 writes
+the same DEF, netlist and stream, dates aside). The change, the patch and the bench are those of
+record 17. It ran from 23:46 to 00:25 beside the release's clean-checkout run.
+
+.. image:: 19-eco-rehearsal-release.png
+
+The tile after the ECO (``flow/eco/picture.py``): the spares taken into use in magenta (drawn
+larger), the changed nets in blue, the three held nets routed again in orange, and the free spares
+in lilac.
+
+Mapping
+-------
+
+The patch is record 17's: the four ``steal_request`` nets are the rectification points, the
+``STEAL_ENABLE`` register takes ``spare_sdfh_9`` (9.3 um from the patch), and 17 spare gates
+carry the logic, with 37 nets to route. Every spare of the tile stands where 29% to 52% of the
+busiest layer's tracks are taken, so the charge moves some gates to other spares of the same
+clusters or of the next cluster: the gates now stand in five clusters, each spare at a share of
+0.29 to 0.46.
+
+.. code-block:: text
+
+   [INFO ECO-2] register u_config/steal_enable$_SDFFE_PP1P_ on spare flop spare_sdfh_9, 9.3 um
+                from the patch, 0.46 of the tracks taken around it
+   [INFO ECO-2] NOR2x1_ASAP7_75t_L _17_ on spare spare_nor2_30, 31.0 um from the middle of its
+                connections, 0.29 of the tracks taken around it
+   [INFO ECO-2] AO22x1_ASAP7_75t_L__A1_A2 _23_ on spare spare_ao22_12, 51.7 um from the middle of
+                its connections, 0.40 of the tracks taken around it
+   [INFO ECO-2] patched base against the changed netlist: 5414 endpoints, 0 differ, 0 missing
+   [INFO ECO-2] 55 connection changes, 37 nets to route again, 17 new nets
+
+Route and checks
+----------------
+
+.. code-block:: text
+
+   [INFO ECO-4] round 1: 37 nets routed, 1 router markers
+   [INFO ECO-4] round 2: 38 nets routed, 0 router markers
+   [INFO ECO-4] round 2: 186 markers on 18 squares around the routed nets, 10 between nets and not in the base
+   [INFO ECO-4] round 3: 12 nets routed, 0 router markers
+   [INFO ECO-4] round 3: 159 markers on 16 squares around the routed nets, 6 between nets and not in the base
+   [INFO ECO-4] round 4: 6 nets routed, 0 router markers
+   [INFO ECO-4] round 4: 81 markers on 12 squares around the routed nets, 0 between nets and not in the base
+   [INFO ECO-4] 3 unchanged nets taken up and routed again: clknet_leaf_59_clk_regs,
+                lane[1].u_deque/_1086_, u_steal_engine/_1245_
+
+Four rounds against record 17's five, with three held nets routed again against six. One of
+them is a leaf net of the tile's clock tree, named by the first round's router marker; its new
+route is in the sign-off's timing below. The wire check found every other net's wires as in the
+base (``OTHER WIRES KEPT``), and the base-layer check every base layer, every cell placement and
+all 148 cell layouts equal (``BASE LAYERS EQUAL``; 23 to 580 polygons changed on M2 to M6). On
+the planted copy (``spare_ao22_10`` moved by a site, the clock net's wire taken up) both checks
+failed, as they must (``BASE LAYERS DIFFER``, ``OTHER WIRES CHANGED``).
+
+Sign-off
+--------
+
+``signoff run signoff/wsf_tile_steal_enable.toml -j 3 --record --out build/signoff/eco_tile``:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 56 s
+   PASS  lvs          7 of 7 items passed, 83 s
+   PASS  equiv        6 of 6 items passed, 296 s
+   PASS  drc          3 of 3 items passed, 893 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS wsf_tile_steal_enable: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: the rehearsal's sign-off figures (``runs/signoff.csv``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - 
+     - record 17 (stage before e633c4f)
+     - this run (e633c4f)
+   * - setup at SS
+     - +10.2 ps
+     - +9.5 ps
+   * - hold at FF
+     - +15.6 ps
+     - +15.6 ps
+   * - wire
+     - 181,228 um
+     - 181,378 um
+   * - power on the workload (TT)
+     - 9.505 mW
+     - 9.506 mW
+
+The released tile reads +10.4 ps of setup at SS. The ECO's own worst setup path is the
+released tile's, and the patch's longest path has 29.9 ps to spare (``spare_ao22_14/Y``, the
+stage's timing on its own extraction). ``equiv`` proved the ECO's netlist equivalent to the
+changed RTL's synthesis at every point, ``frozen`` found no cell added, removed, moved or
+resized, and the bench on the patched RTL passed all twelve runs with release 1.0's figures.
+
+What this run does not show
+---------------------------
+
+- It ran the route of commit e633c4f. The stage's later route (a changed net that only gains
+  pins keeps its wires and is routed as a branch, and a router marker on a supply net gets a
+  blockage) has not run on the tile.
