@@ -186,21 +186,31 @@ def main():
                     return
                 to_route = take_up(found, routed, blockages, round_number)
                 continue
-        shutil.rmtree(folder, ignore_errors=True)
-        os.makedirs(folder, exist_ok=True)
+        # A route that ended while the stage itself was stopped is taken as it stands
         listing = os.path.join(folder, 'nets.tcl')
-        write_list(listing, to_route)
-        blocked = os.path.join(folder, 'blockages.txt')
-        with open(blocked, 'w') as handle:
-            handle.writelines('%s %.4f %.4f %.4f %.4f\n' % tuple(box[:5]) for box in blockages)
-        held = os.path.join(folder, 'held.def')
-        subprocess.run([sys.executable, hold.__file__, 'hold', '--input', current_def, '--changes', listing,
-                        '--lef', arguments.lef, '--blockages', blocked, '--output', held] + branch_options, check=True)
-
-        # Route of this round's nets alone
         routed_def = os.path.join(folder, 'held_routed.def')
-        status = run(arguments.command, os.path.join(scripts, 'eco_route.tcl'),
-                     dict(os.environ, ECO_INPUT=held, ECO_OUTPUT=routed_def), os.path.join(folder, 'route.log'))
+        started = os.path.join(folder, 'started.json')
+        log = os.path.join(folder, 'route.log')
+        ended = (os.path.exists(started) and json.load(open(started)) == {'stamp': stamp, 'nets': sorted(to_route)}
+                 and os.path.exists(routed_def) and os.path.exists(log) and 'violations after the detailed route' in open(log).read())
+        if ended:
+            print('[INFO ECO-4] round %d: route read back from an earlier run' % round_number)
+        else:
+            shutil.rmtree(folder, ignore_errors=True)
+            os.makedirs(folder, exist_ok=True)
+            write_list(listing, to_route)
+            blocked = os.path.join(folder, 'blockages.txt')
+            with open(blocked, 'w') as handle:
+                handle.writelines('%s %.4f %.4f %.4f %.4f\n' % tuple(box[:5]) for box in blockages)
+            held = os.path.join(folder, 'held.def')
+            subprocess.run([sys.executable, hold.__file__, 'hold', '--input', current_def, '--changes', listing,
+                            '--lef', arguments.lef, '--blockages', blocked, '--output', held] + branch_options, check=True)
+            with open(started, 'w') as handle:
+                json.dump({'stamp': stamp, 'nets': sorted(to_route)}, handle)
+
+            # Route of this round's nets alone
+            run(arguments.command, os.path.join(scripts, 'eco_route.tcl'),
+                dict(os.environ, ECO_INPUT=held, ECO_OUTPUT=routed_def), log)
         report = os.path.join(folder, 'route_drc.rpt')
         if not os.path.exists(report) or not os.path.exists(routed_def):
             sys.exit('round %d: the router stopped without a result (%s)' % (round_number, os.path.join(folder, 'route.log')))
@@ -280,11 +290,14 @@ def after_router_markers(found, to_route, routed, blockages, current_def, round_
     a marker that no blockage caused and whose nets it routed already (a spacing or a short
     against supply wiring) gets a blockage on its place, as a marker of the check does, except on
     M2, where the router reaches the cells' pins."""
+    earlier = list(blockages)
     for marker in found:
         box = marker_box(marker)
         nets = set(marker['nets']) - SUPPLIES
-        caused = [blockage for blockage in blockages if box and overlap(blockage, box)]
+        caused = [blockage for blockage in earlier if box and overlap(blockage, box)]
         for blockage in caused:
+            if blockage not in blockages:
+                continue
             blockages.remove(blockage)
             print('[INFO ECO-4] round %d: blockage at %s dropped, its nets routed again: %s' %
                   (round_number, ' '.join(str(value) for value in blockage[:5]), ', '.join(blockage[5:])))
