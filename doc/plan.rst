@@ -1736,8 +1736,19 @@ routing blockage around the marker on its layer (the marker's box widened by 50 
 net cannot take the same place again. The blockages exist only in the scratch session, and they
 stay for every later round. On M2, where the router reaches the cells' M1 pins, a blockage shorted
 the net that needed the place, so both nets of an M2 marker are routed again instead, and a
-blockage that the router reports a short against is dropped for the same treatment. The stage
-stops after ten rounds (``ECO_ROUTE_ROUNDS``) if markers remain. Held nets at M2 markers or at
+blockage that the router reports a short against is dropped for the same treatment. The router
+repeats a round exactly, so a marker of its own that no blockage caused and whose nets it routed
+already, such as a short against supply wiring, gets a blockage on its place too (not on M2). The
+stage stops after ten rounds (``ECO_ROUTE_ROUNDS``) if markers remain.
+
+A changed net that only gains pins, such as a base net that now also feeds a spare's input, keeps
+its wires. The router is given its new pins and the base pin nearest them (the anchor), while the
+net's own wires are held under another name, less the routing statements that reach into the
+anchor's cell, so that the router can reach the anchor pin; a marker between the two names is no
+marker. When the routes are written back, the branch is added to the net's own wires. On the
+fabric's rehearsal 17 of the 43 changed nets are such nets, nine of them anchored among the
+distributor's cells, and routing them whole took up wires in the densest part of the central
+channel. Held nets at M2 markers or at
 dropped blockages are the only nets other than the changed ones that the stage routes again, and
 the wire check lists them. A round whose inputs are those of an earlier run is read back. No cell is placed, moved or
 removed, and the stage stops if any cell differs from the base.
