@@ -1680,7 +1680,7 @@ threads. Their sign-off goes to ``build/signoff/eco_tile`` and ``build/signoff/e
    * - map
      - compares the changed netlist with the base's, finds where the change enters, builds the
        patch logic, maps it onto the kinds of spare cell that the base holds and gives each gate
-       the nearest free spare, and writes the connection changes
+       the nearest free spare, counting the wiring around it, and writes the connection changes
    * - route
      - makes the changes on the base, routes the changed nets alone with every other net held,
        and writes the new routes into the patched database
@@ -1716,6 +1716,14 @@ and fails in the gate-level runs. The spare keeps its name. The sign-off's equiv
 it with the register by its next state, while a renamed cell would count as one removed and one
 added in the frozen comparison.
 
+Nearest counts the wiring that the base already has around a spare. For each spare,
+``flow/eco/wiring.py`` reads from the base's DEF the share of the routing tracks that signal and
+clock wires take on each of M2 to M5 within 15 um, and the mapper adds to the spare's distance
+400 um for the whole of the tracks on the busiest layer above a share of 0.35 (60% full costs as
+much as 100 um further away). On the fabric's first rehearsal, which took the nearest spares
+without that charge, every router marker lay in the central channel's west segment where the
+busiest layer was 47% to 76% full, while the vertical channels' spares stand at 35% or less.
+
 The router is given the changed nets alone. In its own incremental mode it takes every net of
 each region again and needs pin access for all of them with every wire in place, which it did not
 find (the run record of the rehearsal), so the route runs in a scratch session read from the
@@ -1728,8 +1736,19 @@ routing blockage around the marker on its layer (the marker's box widened by 50 
 net cannot take the same place again. The blockages exist only in the scratch session, and they
 stay for every later round. On M2, where the router reaches the cells' M1 pins, a blockage shorted
 the net that needed the place, so both nets of an M2 marker are routed again instead, and a
-blockage that the router reports a short against is dropped for the same treatment. The stage
-stops after ten rounds (``ECO_ROUTE_ROUNDS``) if markers remain. Held nets at M2 markers or at
+blockage that the router reports a short against is dropped for the same treatment. The router
+repeats a round exactly, so a marker of its own that no blockage caused and whose nets it routed
+already, such as a short against supply wiring, gets a blockage on its place too (not on M2). The
+stage stops after ten rounds (``ECO_ROUTE_ROUNDS``) if markers remain.
+
+A changed net that only gains pins, such as a base net that now also feeds a spare's input, keeps
+its wires. The router is given its new pins and the base pin nearest them (the anchor), while the
+net's own wires are held under another name, less the routing statements that reach into the
+anchor's cell, so that the router can reach the anchor pin; a marker between the two names is no
+marker. When the routes are written back, the branch is added to the net's own wires. On the
+fabric's rehearsal 17 of the 43 changed nets are such nets, nine of them anchored among the
+distributor's cells, and routing them whole took up wires in the densest part of the central
+channel. Held nets at M2 markers or at
 dropped blockages are the only nets other than the changed ones that the stage routes again, and
 the wire check lists them. A round whose inputs are those of an earlier run is read back. No cell is placed, moved or
 removed, and the stage stops if any cell differs from the base.
