@@ -1,5 +1,5 @@
 Tile ECO rehearsal again, on release 1.1's tile, with the wiring charge
-======================================================================
+=======================================================================
 
 The tile's rehearsal (``STEAL_ENABLE``, record 17) ran again on the released tile with the stage
 of commit e633c4f, whose mapper counts the wiring around each spare (``doc/plan.rst``, Metal-only
