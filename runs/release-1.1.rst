@@ -341,16 +341,20 @@ tile of commit 395b1d1, which has the same layout as this release's tile. It map
 onto 17 spare gates and one spare flop, routed its 37 nets in five rounds with six held nets
 routed again, kept every other wire and every base layer, and gave SIGNOFF PASS on its own
 configuration: +10.2 ps setup at SS, +15.6 ps hold at FF, no cell added, removed, moved or
-resized, and the equivalence with the changed RTL's synthesis proved at every point.
+resized, and the equivalence with the changed RTL's synthesis proved at every point. It ran
+again on this release's tile with the mapper's wiring charge
+(``runs/wsf_tile/19-eco-rehearsal-release.rst``): four rounds, three held nets routed again,
+SIGNOFF PASS at +9.5 and +15.6 ps.
 
-The fabric's rehearsal (``IDLE_HOLD``, ``runs/wsf_fabric/22-eco-rehearsal.rst``) ran on the first
-candidate's fabric. It mapped the change onto 19 spare gates and two spare flops of the central
-channel, but its route did not converge in four rounds (19, 6, 12 and 5 router markers, shorts
-against the distributor's held wiring and the supply grid). It has no ECO database, so neither
-its equivalence proof, its base-layer check nor its sign-off ran, and it has not run on this
-release's fabric.
+The fabric's rehearsal (``IDLE_HOLD``) ran first on the first candidate's fabric
+(``runs/wsf_fabric/22-eco-rehearsal.rst``) and then on this release's fabric with the stage's
+wiring charge and branch routes (``runs/wsf_fabric/23-eco-rehearsal-release.rst``). Its route has
+converged in neither: every round ended with markers in the central channel's west segment, so
+no ECO database exists, and neither its equivalence proof, its base-layer check nor its sign-off
+ran. It is the one row of ``signoff/pending``.
 
 What was not run
 ----------------
 
+- The fabric's ECO rehearsal past its route (above).
 - The spare flops' scan route was not estimated (design review S9).
