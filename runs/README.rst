@@ -21,7 +21,7 @@ picture where the layout was the subject.
      - placement on the real tile abstract, clock tree, routing, closure, planned ring links, the
        top tree's branch buffers and global route's hold cells, the planned clock of the top's
        flops, spare cells, the planned clock with spare cells, the first release 1.1 candidate,
-       the metal-only ECO rehearsal
+       the metal-only ECO rehearsal on that candidate and on release 1.1's fabric
    * - ``bench/``
      - steal saturation and the virus figures, the ring change that closed the steal rate, the
        slot mark taken over at stop 7
