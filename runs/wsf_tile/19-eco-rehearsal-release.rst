@@ -20,9 +20,9 @@ Mapping
 The patch is record 17's: the four ``steal_request`` nets are the rectification points, the
 ``STEAL_ENABLE`` register takes ``spare_sdfh_9`` (9.3 um from the patch), and 17 spare gates
 carry the logic, with 37 nets to route. Every spare of the tile stands where 29% to 52% of the
-busiest layer's tracks are taken, so the charge moves some gates to other spares of the same
-clusters or of the next cluster: the gates now stand in five clusters, each spare at a share of
-0.29 to 0.46.
+busiest layer's tracks are taken, so the charge moves some gates to other spares: the patch now
+stands in clusters 9, 10, 12, 14 and 15 (record 17: 5, 9, 10, 13 and 14), each spare at a share
+of 0.29 to 0.46.
 
 .. code-block:: text
 
