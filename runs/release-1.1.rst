@@ -344,14 +344,15 @@ configuration: +10.2 ps setup at SS, +15.6 ps hold at FF, no cell added, removed
 resized, and the equivalence with the changed RTL's synthesis proved at every point. It ran
 again on this release's tile with the mapper's wiring charge
 (``runs/wsf_tile/19-eco-rehearsal-release.rst``): four rounds, three held nets routed again,
-SIGNOFF PASS at +9.5 and +15.6 ps.
+SIGNOFF PASS at +9.5 and +15.6 ps. With the stage's later branch routes it failed sign-off on
+cut shorts at the branches' anchor pins (same record).
 
 The fabric's rehearsal (``IDLE_HOLD``) ran first on the first candidate's fabric
 (``runs/wsf_fabric/22-eco-rehearsal.rst``) and then on this release's fabric with the stage's
 wiring charge and branch routes (``runs/wsf_fabric/23-eco-rehearsal-release.rst``). Its route has
 converged in neither: every round ended with markers in the central channel's west segment, so
 no ECO database exists, and neither its equivalence proof, its base-layer check nor its sign-off
-ran. It is the one row of ``signoff/pending``.
+ran. It has a row of ``signoff/pending``; neither level has one.
 
 What was not run
 ----------------

@@ -98,9 +98,49 @@ stage's timing on its own extraction). ``equiv`` proved the ECO's netlist equiva
 changed RTL's synthesis at every point, ``frozen`` found no cell added, removed, moved or
 resized, and the bench on the patched RTL passed all twelve runs with release 1.0's figures.
 
-What this run does not show
+With the later route: SIGNOFF FAIL
+----------------------------------
+
+The rehearsal ran once more, from 03:37 to 04:07, with the stage's later route (2f77291: a
+changed net that only gains pins keeps its wires and is routed as a branch from its nearest pin,
+and a router marker that repeats gets a blockage), at six threads: ``make eco-rehearsal-tile
+ECO_BASE=FOLDER ECO_THREADS=6``. The mapping was the same as above. Thirteen of the 37 nets were
+routed as branches, and the route converged in five rounds (1 router marker; then 18, 5, 3 and
+0 markers of the check) with four held nets routed again (``clknet_leaf_59_clk_regs``,
+``net813``, ``net961``, ``u_steal_engine/_1245_``). The wire check and the base-layer check
+passed, the planted copy failed both, and the stage's timing read +9.5 ps setup and +15.6 ps hold.
+
+.. image:: 19-eco-rehearsal-branches.png
+
+Sign-off failed on two groups:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 8 items passed, 192 s
+         fail rules/Corner_Spacing/M3: 1 ...: u_config/_013_ at 46.827 81.639 um
+         fail rules/Cut_Short/V1: 7 ...: lane[2].u_deque/_1691_ at 47.331 51.651 um,
+              u_config/_002_ at 45.603 81.387 um, u_config/_008_ at 46.413 81.351 um and 4 more
+         fail rules/Cut_Short/V2: 2 ...: u_config/_018_ at 41.733 81.585 um, u_config/_061_ at
+              48.465 79.965 um
+   FAIL  drc          3 of 4 items passed, 529 s
+         fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at
+              (46.83, 81.64) in wsf_tile; stock blocks have none
+   SIGNOFF FAIL wsf_tile_steal_enable (not signed off): 27 passed; failed: routing, drc
+
+Every one of the ten markers lies inside the cell of its net's anchor pin (for example
+``lane[2].u_deque/_1691_``, anchored on ``lane[2].u_deque/_4236_/A`` at 47.196 to 47.520 um,
+51.570 to 51.840 um). The branch reaches the anchor pin with vias of its own beside the vias of
+the net's kept wires, which the scratch session had left out within the anchor's cell, so the
+two sets of cuts touch or stand too close. The stage's check counts only markers between two
+nets, so these markers on one net each went on to sign-off, which caught them. The branch routes
+therefore break the tile's rehearsal, and the fabric's (record 23 of the fabric) never reached a
+written-back database with them. This run's figures were not kept in ``runs/signoff.csv``, which
+holds those of the passing run above.
+
+What these runs do not show
 ---------------------------
 
-- It ran the route of commit e633c4f. The stage's later route (a changed net that only gains
-  pins keeps its wires and is routed as a branch, and a router marker on a supply net gets a
-  blockage) has not run on the tile.
+- A branch route whose vias at the anchor pin agree with the net's kept wires: the stage needs
+  either the kept wires' own statements at the anchor held as the net's own (so that the router
+  meets them as its own net), or a branch that ends on the kept wires instead of the pin. Until
+  then the passing configuration of the stage is e633c4f's route.
