@@ -1748,7 +1748,10 @@ anchor's cell, so that the router can reach the anchor pin; a marker between the
 marker. When the routes are written back, the branch is added to the net's own wires. On the
 fabric's rehearsal 17 of the 43 changed nets are such nets, nine of them anchored among the
 distributor's cells, and routing them whole took up wires in the densest part of the central
-channel. Held nets at M2 markers or at
+channel. The branch routes are not yet sound: on the tile's rehearsal the branch's vias at the
+anchor pin met the kept wires' vias there (nine cut shorts and one M3 corner spacing, all inside
+anchor cells), which the round check, counting only markers between two nets, left to sign-off,
+and sign-off failed them (tile record 19). Held nets at M2 markers or at
 dropped blockages are the only nets other than the changed ones that the stage routes again, and
 the wire check lists them. A round whose inputs are those of an earlier run is read back. No cell is placed, moved or
 removed, and the stage stops if any cell differs from the base.

@@ -113,8 +113,8 @@ What was not run
 - No round ended without markers, so no ECO database, stream, wire or base-layer check, timing,
   equivalence proof or ``signoff run signoff/wsf_fabric_idle_hold.toml`` exists for the fabric.
   ``signoff/pending`` keeps its row.
-- The stage's later route (branches, blockages on the router's own markers) has not run on the
-  tile; the tile's record 19 ran the route of e633c4f.
+- On the tile the branch routes later failed sign-off on cut shorts at their anchor pins (tile
+  record 19), so a database written back from these rounds would have carried the same fault.
 - Not tried: routing the held distributor nets near the markers again as a group from the start,
   a patch that takes its inputs from the configuration decoder's nets instead of the
   distributor's, anchors chosen by the wiring along the branch rather than by distance, and the
