@@ -299,10 +299,18 @@ def encode(arguments):
                 continue
             found.add(name)
             handle.write('eco_wire_begin {%s}\n' % name)
-            # A branch net keeps the base's wires, and the new branch is added to them
+            # A branch net keeps the base's wires, and the new branch is added to them. The
+            # router reaches the anchor pin the way the base did, so the branch repeats some of
+            # the base's statements there (the same via on the same point), and a repeated cut
+            # is a cut short: a statement that the base's wires already have is left out.
             if name in branches:
                 kind_old = branches[name]['kind']
-                statements = [(kind_old, tokens) for tokens in branches[name]['statements']] + [(kind, tokens) for tokens in statements]
+                own = {tuple(tokens) for tokens in branches[name]['statements']}
+                repeated = [tokens for tokens in statements if tuple(tokens) in own]
+                if repeated:
+                    print('net %s: %d statements of the branch repeat the base\'s wires and are left out' % (name, len(repeated)))
+                statements = [(kind_old, tokens) for tokens in branches[name]['statements']] + \
+                    [(kind, tokens) for tokens in statements if tuple(tokens) not in own]
             else:
                 statements = [(kind, tokens) for tokens in statements]
             for kind, tokens in statements:

@@ -94,6 +94,89 @@ def find_branches(base_def, patched_def, changed, cell_lefs, output):
     return found
 
 
+def macro_bands(patched_def, cell_lefs):
+    """Routing blockages over the margin that a block macro's abstract leaves free inside its
+    outline: on each metal layer whose obstruction covers most of the macro, the strips between
+    the obstruction and the outline, less the macro's pins on that layer and 30 nm around each (a track of M4 lies 48 nm from the next).
+    A changed net routed into that margin ends too close to the obstruction (the fabric's
+    rehearsal: M4 and M6 spacing at u_tile7's edge, round after round), and the router, which
+    meets the obstruction only there, does not mend it. In um: layer x1 y1 x2 y2."""
+    macros = {}
+    for path in cell_lefs:
+        macro = None
+        layer = None
+        section = None
+        for line in open(path):
+            words = line.replace(';', ' ').split()
+            if not words:
+                continue
+            if words[0] == 'MACRO':
+                macro = {'size': None, 'block': False, 'pins': [], 'obs': []}
+                macros[words[1]] = macro
+                section = None
+            elif macro is None:
+                continue
+            elif words[0] == 'CLASS' and words[1:2] == ['BLOCK'] and section is None:
+                macro['block'] = True
+            elif words[0] == 'SIZE':
+                macro['size'] = (float(words[1]), float(words[3]))
+            elif words[0] == 'PIN':
+                section = 'pins'
+            elif words[0] == 'OBS':
+                section = 'obs'
+            elif words[0] == 'LAYER':
+                layer = words[1]
+            elif words[0] == 'RECT' and section in ('pins', 'obs'):
+                macro[section].append((layer, *(float(value) for value in words[1:5])))
+            elif words[0] == 'END' and len(words) > 1 and words[1] in macros:
+                macro = None
+    head, _, _, _ = hold.read_def(patched_def)
+    units = next(float(line.split()[3]) for line in head if line.startswith('UNITS DISTANCE MICRONS'))
+    bands = []
+    clearance = 0.03
+    for line in head:
+        match = re.match(r'^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)', line)
+        if not match or match.group(2) not in macros or not macros[match.group(2)]['block']:
+            continue
+        macro = macros[match.group(2)]
+        width, height = macro['size']
+        origin = (int(match.group(3)) / units, int(match.group(4)) / units)
+        orientation = match.group(5)
+        if orientation not in ('N', 'S', 'FN', 'FS'):
+            sys.exit('macro %s: orientation %s is not read' % (match.group(1), orientation))
+
+        def place(x1, y1, x2, y2):
+            if orientation in ('S', 'FN'):
+                x1, x2 = width - x2, width - x1
+            if orientation in ('S', 'FS'):
+                y1, y2 = height - y2, height - y1
+            return (round(origin[0] + x1, 4), round(origin[1] + y1, 4), round(origin[0] + x2, 4), round(origin[1] + y2, 4))
+
+        for layer in sorted({rect[0] for rect in macro['obs'] if rect[0].startswith('M')}):
+            rects = [rect[1:] for rect in macro['obs'] if rect[0] == layer]
+            x1, y1, x2, y2 = max(rects, key=lambda rect: (rect[2] - rect[0]) * (rect[3] - rect[1]))
+            if (x2 - x1) * (y2 - y1) < 0.5 * width * height:
+                continue
+            pins = [rect[1:] for rect in macro['pins'] if rect[0] == layer]
+            strips = [((0.0, 0.0, x1, height), 1), ((x2, 0.0, width, height), 1),
+                      ((x1, 0.0, x2, y1), 0), ((x1, y2, x2, height), 0)]
+            for (sx1, sy1, sx2, sy2), along in strips:
+                if sx2 - sx1 <= 0 or sy2 - sy1 <= 0:
+                    continue
+                # The strip less the pins that reach into it, along its length
+                low, high = (sy1, sy2) if along else (sx1, sx2)
+                cuts = sorted(((py1 - clearance, py2 + clearance) if along else (px1 - clearance, px2 + clearance))
+                              for px1, py1, px2, py2 in pins
+                              if px1 < sx2 + clearance and sx1 - clearance < px2 and py1 < sy2 + clearance and sy1 - clearance < py2)
+                start = low
+                for cut_low, cut_high in cuts + [(high, high)]:
+                    if cut_low > start:
+                        box = (sx1, start, sx2, min(cut_low, high)) if along else (start, sy1, min(cut_low, high), sy2)
+                        bands.append([layer, *place(*box)])
+                    start = max(start, cut_high)
+    return bands
+
+
 def key(marker):
     return (marker['type'], marker['where'], tuple(sorted(marker['nets'])), tuple(sorted(marker['cells'])))
 
@@ -140,11 +223,15 @@ def main():
     branches = find_branches(os.path.splitext(arguments.base)[0] + '.def', patched_def, changed, arguments.cell_lef, branches_file)
     print('[INFO ECO-4] %d nets keep their wires and are routed as branches from their nearest pin: %s' %
           (len(branches), ', '.join(sorted(branches)) or 'none'))
-    branch_options = ['--branches', branches_file, '--patched', patched_def]
+    branch_lines = {line.split()[0]: line for line in open(branches_file)}
+    # A branch net with a marker on itself alone is routed whole from the next round on
+    whole = set()
+    bands = macro_bands(patched_def, arguments.cell_lef)
+    print('[INFO ECO-4] %d routing blockages over the free margin inside block macros\' outlines' % len(bands))
 
     # A round whose inputs are those of an earlier run of the stage is read back, not run again
     digest = hashlib.sha256()
-    for path in (arguments.changes, patched_def, arguments.base):
+    for path in (arguments.changes, patched_def, arguments.base, __file__, hold.__file__):
         with open(path, 'rb') as handle:
             for block in iter(lambda: handle.read(1 << 20), b''):
                 digest.update(block)
@@ -164,8 +251,13 @@ def main():
     blockages = []
     for round_number in range(1, arguments.rounds + 1):
         if round_number > 1:
-            stamp = hashlib.sha256((stamp + json.dumps([sorted(to_route), blockages])).encode()).hexdigest()
+            stamp = hashlib.sha256((stamp + json.dumps([sorted(to_route), blockages, sorted(whole)])).encode()).hexdigest()
         folder = os.path.abspath(os.path.join(arguments.folder, 'round%d' % round_number))
+        # This round's branch nets, written where both its hold and its encode read them
+        round_branches = os.path.join(os.path.abspath(arguments.folder), 'branches_round%d.txt' % round_number)
+        with open(round_branches, 'w') as handle:
+            handle.writelines(line for name, line in sorted(branch_lines.items()) if name not in whole)
+        branch_options = ['--branches', round_branches, '--patched', patched_def]
         outcome = os.path.join(folder, 'outcome.json')
         if os.path.exists(outcome):
             earlier = json.load(open(outcome))
@@ -184,7 +276,7 @@ def main():
                 if not found:
                     finish(arguments.folder, folder, routed, changed)
                     return
-                to_route = take_up(found, routed, blockages, round_number)
+                to_route = take_up(found, routed, blockages, round_number, branch_lines, whole)
                 continue
         # A route that ended while the stage itself was stopped is taken as it stands
         listing = os.path.join(folder, 'nets.tcl')
@@ -201,7 +293,7 @@ def main():
             write_list(listing, to_route)
             blocked = os.path.join(folder, 'blockages.txt')
             with open(blocked, 'w') as handle:
-                handle.writelines('%s %.4f %.4f %.4f %.4f\n' % tuple(box[:5]) for box in blockages)
+                handle.writelines('%s %.4f %.4f %.4f %.4f\n' % tuple(box[:5]) for box in bands + blockages)
             held = os.path.join(folder, 'held.def')
             subprocess.run([sys.executable, hold.__file__, 'hold', '--input', current_def, '--changes', listing,
                             '--lef', arguments.lef, '--blockages', blocked, '--output', held] + branch_options, check=True)
@@ -261,15 +353,18 @@ def main():
                     if in_square(marker, square):
                         base_markers[square].add(key(marker))
         old = set().union(*base_markers.values()) if base_markers else set()
-        # A marker on one net alone is the router's own to mend, and the checker gives many on
-        # the untouched base (118 on the 16 squares of the rehearsal's first round), so only
-        # markers between two nets, or a net and a cell, count against the held route.
+        # The checker gives many markers on one net on the untouched base (118 on the 16 squares
+        # of the tile rehearsal's first round), which the base's own check removes. Every other
+        # marker between nets, or between a net and a cell, counts, and so does a marker on one
+        # net that the stage routed: the branch routes' repeated cuts at anchor pins (tile
+        # record 19) were such markers, and sign-off failed them.
         found = [marker for marker in everything if key(marker) not in old
-                 and len(marker['nets']) + len(marker['cells']) >= 2]
+                 and (len(marker['nets']) + len(marker['cells']) >= 2 or set(marker['nets']) & routed)]
         alone = [marker for marker in everything if key(marker) not in old and marker not in found]
         for marker in alone:
-            print('  on one net, left to sign-off: %s: %s at %s' % (marker['type'], ', '.join(marker['nets']), marker['where']))
-        print('[INFO ECO-4] round %d: %d markers on %d squares around the routed nets, %d between nets and not in the base' %
+            print('  on one net that the stage did not route, not in the base, left to sign-off: %s: %s at %s' %
+                  (marker['type'], ', '.join(marker['nets']), marker['where']))
+        print('[INFO ECO-4] round %d: %d markers on %d squares around the routed nets, %d new ones on routed nets or between nets' %
               (round_number, len(everything), len(squares), len(found)))
         with open(outcome, 'w') as handle:
             json.dump({'stamp': stamp, 'nets': sorted(to_route), 'found': found}, handle)
@@ -278,7 +373,7 @@ def main():
         if not found:
             finish(arguments.folder, folder, routed, changed)
             return
-        to_route = take_up(found, routed, blockages, round_number)
+        to_route = take_up(found, routed, blockages, round_number, branch_lines, whole)
     sys.exit('markers remain after %d rounds' % arguments.rounds)
 
 
@@ -334,13 +429,19 @@ def overlap(blockage, box):
             and blockage[2] <= box[4] and box[2] <= blockage[4])
 
 
-def take_up(found, routed, blockages, round_number):
+def take_up(found, routed, blockages, round_number, branch_lines, whole):
     """The nets at the markers that an earlier round routed (both nets where neither was, or on
     M2), and a blockage on the marker's layer around each marker above M2, 50 nm wider on every
-    side, that names the marker's nets."""
+    side, that names the marker's nets. A branch net with a marker on itself alone is routed
+    whole from then on, without a blockage."""
     moving = set()
     for marker in found:
         nets = set(marker['nets']) - SUPPLIES
+        if len(nets) == 1 and not marker['cells'] and nets <= set(branch_lines) - whole:
+            whole |= nets
+            moving |= nets
+            print('  %s: %s at %s; the branch net is routed whole from now on' % (marker['type'], ', '.join(nets), marker['where']))
+            continue
         box = marker_box(marker)
         # M2 is where the router reaches the cells' M1 pins, and a blockage there shorted the
         # net to it, so both nets of an M2 marker are routed again instead.
