@@ -224,6 +224,8 @@ def main():
     print('[INFO ECO-4] %d nets keep their wires and are routed as branches from their nearest pin: %s' %
           (len(branches), ', '.join(sorted(branches)) or 'none'))
     branch_lines = {line.split()[0]: line for line in open(branches_file)}
+    with open(patched_def) as handle:
+        units = next(float(line.split()[3]) for line in handle if line.startswith('UNITS DISTANCE MICRONS'))
     # A branch net with a marker on itself alone is routed whole from the next round on
     whole = set()
     bands = macro_bands(patched_def, arguments.cell_lef)
@@ -276,7 +278,7 @@ def main():
                 if not found:
                     finish(arguments.folder, folder, routed, changed)
                     return
-                to_route = take_up(found, routed, blockages, round_number, branch_lines, whole)
+                to_route = take_up(found, routed, blockages, round_number, branch_lines, whole, units)
                 continue
         # A route that ended while the stage itself was stopped is taken as it stands
         listing = os.path.join(folder, 'nets.tcl')
@@ -373,7 +375,7 @@ def main():
         if not found:
             finish(arguments.folder, folder, routed, changed)
             return
-        to_route = take_up(found, routed, blockages, round_number, branch_lines, whole)
+        to_route = take_up(found, routed, blockages, round_number, branch_lines, whole, units)
     sys.exit('markers remain after %d rounds' % arguments.rounds)
 
 
@@ -429,20 +431,34 @@ def overlap(blockage, box):
             and blockage[2] <= box[4] and box[2] <= blockage[4])
 
 
-def take_up(found, routed, blockages, round_number, branch_lines, whole):
+def near_anchor(name, box, branch_lines, units, margin=1.0):
+    """Whether a marker's box lies within a margin of a branch net's anchor cell."""
+    if not box:
+        return False
+    x1, y1, x2, y2 = (int(value) / units for value in branch_lines[name].split()[1:5])
+    return box[1] <= x2 + margin and x1 - margin <= box[3] and box[2] <= y2 + margin and y1 - margin <= box[4]
+
+
+def take_up(found, routed, blockages, round_number, branch_lines, whole, units):
     """The nets at the markers that an earlier round routed (both nets where neither was, or on
     M2), and a blockage on the marker's layer around each marker above M2, 50 nm wider on every
-    side, that names the marker's nets. A branch net with a marker on itself alone is routed
-    whole from then on, without a blockage."""
+    side, that names the marker's nets. A branch net with a marker on itself alone, or named by a
+    marker within 1 um of its anchor cell, is routed whole from then on: the base's wires that
+    the branch's hold leaves out at the anchor are seen by no other net either (on the tile's
+    rehearsal another branch net's route shorted them on M2)."""
     moving = set()
     for marker in found:
         nets = set(marker['nets']) - SUPPLIES
-        if len(nets) == 1 and not marker['cells'] and nets <= set(branch_lines) - whole:
-            whole |= nets
-            moving |= nets
-            print('  %s: %s at %s; the branch net is routed whole from now on' % (marker['type'], ', '.join(nets), marker['where']))
-            continue
         box = marker_box(marker)
+        branches = {name for name in nets & (set(branch_lines) - whole)
+                    if (len(nets) == 1 and not marker['cells']) or near_anchor(name, box, branch_lines, units)}
+        if branches:
+            whole |= branches
+            moving |= nets
+            print('  %s: %s at %s; routed whole from now on: %s' % (marker['type'], ', '.join(marker['nets']), marker['where'],
+                                                                    ', '.join(sorted(branches))))
+            if len(nets) == 1 and not marker['cells']:
+                continue
         # M2 is where the router reaches the cells' M1 pins, and a blockage there shorted the
         # net to it, so both nets of an M2 marker are routed again instead.
         if box and box[0] == PIN_ACCESS_LAYER:
