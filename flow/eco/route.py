@@ -96,11 +96,12 @@ def find_branches(base_def, patched_def, changed, cell_lefs, output):
 
 def macro_bands(patched_def, cell_lefs):
     """Routing blockages over the margin that a block macro's abstract leaves free inside its
-    outline: on each metal layer whose obstruction covers most of the macro, the strips between
-    the obstruction and the outline, less the macro's pins on that layer and 30 nm around each (a track of M4 lies 48 nm from the next).
-    A changed net routed into that margin ends too close to the obstruction (the fabric's
-    rehearsal: M4 and M6 spacing at u_tile7's edge, round after round), and the router, which
-    meets the obstruction only there, does not mend it. In um: layer x1 y1 x2 y2."""
+    outline: on each metal layer whose obstruction covers most of the macro and stops short of
+    every edge, the strips between the obstruction and the outline, less the macro's pins on that
+    layer and 30 nm on either side of each (M4's tracks lie 48 nm apart). A changed net routed
+    into that margin ends too close to the obstruction (the fabric's rehearsal: M4 and M6 spacing
+    at u_tile7's edge, round after round), and the router, which meets the obstruction only
+    there, does not mend it. In um: layer x1 y1 x2 y2."""
     macros = {}
     for path in cell_lefs:
         macro = None
@@ -155,7 +156,9 @@ def macro_bands(patched_def, cell_lefs):
         for layer in sorted({rect[0] for rect in macro['obs'] if rect[0].startswith('M')}):
             rects = [rect[1:] for rect in macro['obs'] if rect[0] == layer]
             x1, y1, x2, y2 = max(rects, key=lambda rect: (rect[2] - rect[0]) * (rect[3] - rect[1]))
-            if (x2 - x1) * (y2 - y1) < 0.5 * width * height:
+            # A margin all round only: an obstruction that reaches an edge leaves a way in on
+            # purpose (the tile's monitor macro opens 0.3 um on M4 and M5 to its pins)
+            if (x2 - x1) * (y2 - y1) < 0.5 * width * height or min(x1, y1, width - x2, height - y2) <= 0:
                 continue
             pins = [rect[1:] for rect in macro['pins'] if rect[0] == layer]
             strips = [((0.0, 0.0, x1, height), 1), ((x2, 0.0, width, height), 1),
