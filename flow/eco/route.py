@@ -457,7 +457,7 @@ def take_up(found, routed, blockages, round_number, branch_lines, whole, units):
                     if (len(nets) == 1 and not marker['cells']) or near_anchor(name, box, branch_lines, units)}
         if branches:
             whole |= branches
-            moving |= nets
+            moving |= branches
             print('  %s: %s at %s; routed whole from now on: %s' % (marker['type'], ', '.join(marker['nets']), marker['where'],
                                                                     ', '.join(sorted(branches))))
             if len(nets) == 1 and not marker['cells']:
