@@ -42,10 +42,19 @@ def same_net(marker):
     return len(nets) == 1 and len(marker['nets']) == 2 and not marker['cells']
 
 
+# Anchors that a branch net may try, nearest first, before it is routed whole
+ANCHORS = 3
+
+
 def find_branches(base_def, patched_def, changed, cell_lefs, output):
     """Changed nets that only gain pins keep the base's wires (flow/eco/eco_apply.tcl). Each is
-    routed as a branch: its new pins and the base pin nearest them, the anchor, whose cell's
-    box is written beside it. Returns the names."""
+    routed as a branch: its new pins and a base pin near them, the anchor, whose cell's box is
+    written beside it. The anchors that each net may take are its three base pins nearest the
+    middle of its new pins; the first is taken unless its cell is another branch net's anchor
+    cell, since the wires that a hold leaves out in an anchor cell are seen by no other net (on
+    the fabric's rehearsal u_distributor/_1760_ and _1761_, anchored on pins A and B of one
+    cell, shorted each other there on M2). Returns each net's candidate lines and the index of
+    the one taken."""
     sizes = {}
     for path in cell_lefs:
         macro = None
@@ -69,8 +78,9 @@ def find_branches(base_def, patched_def, changed, cell_lefs, output):
         name = hold.net_name(block)
         if name in changed:
             base_pins[name] = connections.findall(hold.split_net(block)[0])
-    found = []
-    lines = []
+    candidates = {}
+    choice = {}
+    taken_boxes = []
     for block in patched:
         name = hold.net_name(block)
         header, kind, _ = hold.split_net(block)
@@ -83,15 +93,26 @@ def find_branches(base_def, patched_def, changed, cell_lefs, output):
             continue
         points = [places[pin[0]][1:] for pin in new if pin[0] in places]
         middle = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-        anchor = min(anchors, key=lambda pin: abs(places[pin[0]][1] - middle[0]) + abs(places[pin[0]][2] - middle[1]))
-        master, x, y = places[anchor[0]]
-        width, height = sizes.get(master, (0.0, 0.0))
-        box = (x, y, x + round(width * units), y + round(height * units))
-        lines.append('%s %d %d %d %d %s\n' % (name, *box, ' '.join('%s|%s' % pin for pin in new + [anchor])))
-        found.append(name)
+        anchors.sort(key=lambda pin: (abs(places[pin[0]][1] - middle[0]) + abs(places[pin[0]][2] - middle[1]), pin))
+        lines = []
+        boxes = []
+        for anchor in anchors[:ANCHORS]:
+            master, x, y = places[anchor[0]]
+            width, height = sizes.get(master, (0.0, 0.0))
+            box = (x, y, x + round(width * units), y + round(height * units))
+            boxes.append(box)
+            lines.append('%s %d %d %d %d %s\n' % (name, *box, ' '.join('%s|%s' % pin for pin in new + [anchor])))
+        candidates[name] = lines
+        free = [index for index, box in enumerate(boxes) if not any(boxes_meet(box, other) for other in taken_boxes)]
+        choice[name] = free[0] if free else 0
+        taken_boxes.append(boxes[choice[name]])
     with open(output, 'w') as handle:
-        handle.writelines(lines)
-    return found
+        handle.writelines(candidates[name][choice[name]] for name in candidates)
+    return candidates, choice
+
+
+def boxes_meet(one, other):
+    return one[0] <= other[2] and other[0] <= one[2] and one[1] <= other[3] and other[1] <= one[3]
 
 
 def macro_bands(patched_def, cell_lefs):
@@ -223,10 +244,15 @@ def main():
     base_markers = {}
     # Changed nets that only gain pins keep their wires and are routed as branches
     branches_file = os.path.join(os.path.abspath(arguments.folder), 'branches.txt')
-    branches = find_branches(os.path.splitext(arguments.base)[0] + '.def', patched_def, changed, arguments.cell_lef, branches_file)
+    candidates, choice = find_branches(os.path.splitext(arguments.base)[0] + '.def', patched_def, changed, arguments.cell_lef,
+                                       branches_file)
+    branches = sorted(candidates)
     print('[INFO ECO-4] %d nets keep their wires and are routed as branches from their nearest pin: %s' %
           (len(branches), ', '.join(sorted(branches)) or 'none'))
-    branch_lines = {line.split()[0]: line for line in open(branches_file)}
+    for name in branches:
+        if choice[name]:
+            print('[INFO ECO-4] %s is anchored on its pin number %d by distance, since its nearer pins\' cells anchor other branch nets'
+                  % (name, choice[name] + 1))
     with open(patched_def) as handle:
         units = next(float(line.split()[3]) for line in handle if line.startswith('UNITS DISTANCE MICRONS'))
     # A branch net with a marker on itself alone is routed whole from the next round on
@@ -256,12 +282,12 @@ def main():
     blockages = []
     for round_number in range(1, arguments.rounds + 1):
         if round_number > 1:
-            stamp = hashlib.sha256((stamp + json.dumps([sorted(to_route), blockages, sorted(whole)])).encode()).hexdigest()
+            stamp = hashlib.sha256((stamp + json.dumps([sorted(to_route), blockages, sorted(whole), sorted(choice.items())])).encode()).hexdigest()
         folder = os.path.abspath(os.path.join(arguments.folder, 'round%d' % round_number))
         # This round's branch nets, written where both its hold and its encode read them
         round_branches = os.path.join(os.path.abspath(arguments.folder), 'branches_round%d.txt' % round_number)
         with open(round_branches, 'w') as handle:
-            handle.writelines(line for name, line in sorted(branch_lines.items()) if name not in whole)
+            handle.writelines(candidates[name][choice[name]] for name in branches if name not in whole)
         branch_options = ['--branches', round_branches, '--patched', patched_def]
         outcome = os.path.join(folder, 'outcome.json')
         if os.path.exists(outcome):
@@ -281,7 +307,7 @@ def main():
                 if not found:
                     finish(arguments.folder, folder, routed, changed)
                     return
-                to_route = take_up(found, routed, blockages, round_number, branch_lines, whole, units)
+                to_route = take_up(found, routed, blockages, round_number, candidates, choice, whole, units)
                 continue
         # A route that ended while the stage itself was stopped is taken as it stands
         listing = os.path.join(folder, 'nets.tcl')
@@ -378,7 +404,7 @@ def main():
         if not found:
             finish(arguments.folder, folder, routed, changed)
             return
-        to_route = take_up(found, routed, blockages, round_number, branch_lines, whole, units)
+        to_route = take_up(found, routed, blockages, round_number, candidates, choice, whole, units)
     sys.exit('markers remain after %d rounds' % arguments.rounds)
 
 
@@ -434,34 +460,38 @@ def overlap(blockage, box):
             and blockage[2] <= box[4] and box[2] <= blockage[4])
 
 
-def near_anchor(name, box, branch_lines, units, margin=1.0):
+def near_anchor(line, box, units, margin=1.0):
     """Whether a marker's box lies within a margin of a branch net's anchor cell."""
     if not box:
         return False
-    x1, y1, x2, y2 = (int(value) / units for value in branch_lines[name].split()[1:5])
+    x1, y1, x2, y2 = (int(value) / units for value in line.split()[1:5])
     return box[1] <= x2 + margin and x1 - margin <= box[3] and box[2] <= y2 + margin and y1 - margin <= box[4]
 
 
-def take_up(found, routed, blockages, round_number, branch_lines, whole, units):
+def take_up(found, routed, blockages, round_number, candidates, choice, whole, units):
     """The nets at the markers that an earlier round routed (both nets where neither was, or on
     M2), and a blockage on the marker's layer around each marker above M2, 50 nm wider on every
     side, that names the marker's nets. A branch net with a marker on itself alone, or named by a
-    marker within 1 um of its anchor cell, is routed whole from then on: the base's wires that
-    the branch's hold leaves out at the anchor are seen by no other net either (on the tile's
-    rehearsal another branch net's route shorted them on M2)."""
+    marker within 1 um of its anchor cell, takes its next anchor, and after its last one is
+    routed whole: the base's wires that the branch's hold leaves out at the anchor are seen by no
+    other net either (on the tile's rehearsal another branch net's route shorted them on M2)."""
     moving = set()
     for marker in found:
         nets = set(marker['nets']) - SUPPLIES
         box = marker_box(marker)
-        branches = {name for name in nets & (set(branch_lines) - whole)
-                    if (len(nets) == 1 and not marker['cells']) or near_anchor(name, box, branch_lines, units)}
-        if branches:
-            whole |= branches
-            moving |= branches
-            print('  %s: %s at %s; routed whole from now on: %s' % (marker['type'], ', '.join(marker['nets']), marker['where'],
-                                                                    ', '.join(sorted(branches))))
-            if len(nets) == 1 and not marker['cells']:
-                continue
+        branches = {name for name in nets & (set(candidates) - whole)
+                    if (len(nets) == 1 and not marker['cells']) or near_anchor(candidates[name][choice[name]], box, units)}
+        for name in sorted(branches):
+            moving.add(name)
+            if choice[name] + 1 < len(candidates[name]):
+                choice[name] += 1
+                print('  %s: %s at %s; %s takes the anchor %s' % (marker['type'], ', '.join(marker['nets']), marker['where'],
+                                                                 name, candidates[name][choice[name]].split()[-1]))
+            else:
+                whole.add(name)
+                print('  %s: %s at %s; %s is routed whole from now on' % (marker['type'], ', '.join(marker['nets']), marker['where'], name))
+        if branches and len(nets) == 1 and not marker['cells']:
+            continue
         # M2 is where the router reaches the cells' M1 pins, and a blockage there shorted the
         # net to it, so both nets of an M2 marker are routed again instead.
         if box and box[0] == PIN_ACCESS_LAYER:
