@@ -1730,8 +1730,8 @@ find (the run record of the rehearsal), so the route runs in a scratch session r
 patched DEF in which every other net is special wiring. The router leaves that wiring alone but
 keeps no spacing, corner or end-of-line rule against it. Each round's routes are therefore written
 back into the patched database and checked with the router's checker on 15 um squares around the
-routed nets. A marker between two nets that the base does not have sends the net that a round has
-already routed back to the router in the next round, which starts from the last one, with a small
+routed nets. A marker that the base does not have, between two nets or on one net that the stage
+has routed, sends the net that a round has already routed back to the router in the next round, which starts from the last one, with a small
 routing blockage around the marker on its layer (the marker's box widened by 50 nm) so that the
 net cannot take the same place again. The blockages exist only in the scratch session, and they
 stay for every later round. On M2, where the router reaches the cells' M1 pins, a blockage shorted
@@ -1741,17 +1741,32 @@ repeats a round exactly, so a marker of its own that no blockage caused and whos
 already, such as a short against supply wiring, gets a blockage on its place too (not on M2). The
 stage stops after ten rounds (``ECO_ROUTE_ROUNDS``) if markers remain.
 
+The tile's abstract leaves a margin of 0.1 um inside its outline free of obstruction on M3 to
+M6, where its pins are. On the fabric's rehearsal the router put changed nets' M4 and M6 wires
+into that margin beside ``u_tile7``'s obstruction and left spacing markers against it, round after
+round, each blockage only moving the wire along the tile's edge. The scratch session therefore
+blocks the margin of a block macro on each layer where the obstruction covers most of the macro
+and stops short of every edge, less each pin on that layer and 30 nm on either side of it, so
+that the pins' tracks stay open: 7,016 strips around the fabric's eight tiles. The tile's monitor
+macro gets none, since its obstruction opens 0.3 um towards its pins on purpose.
+
 A changed net that only gains pins, such as a base net that now also feeds a spare's input, keeps
 its wires. The router is given its new pins and the base pin nearest them (the anchor), while the
 net's own wires are held under another name, less the routing statements that reach into the
 anchor's cell, so that the router can reach the anchor pin; a marker between the two names is no
-marker. When the routes are written back, the branch is added to the net's own wires. On the
+marker. When the routes are written back, the branch is added to the net's own wires, less any of
+its statements that the net's wires already have: the router reaches the anchor pin the way the
+base did, and a via repeated on the same point is a cut short. On the
 fabric's rehearsal 17 of the 43 changed nets are such nets, nine of them anchored among the
 distributor's cells, and routing them whole took up wires in the densest part of the central
-channel. The branch routes are not yet sound: on the tile's rehearsal the branch's vias at the
-anchor pin met the kept wires' vias there (nine cut shorts and one M3 corner spacing, all inside
-anchor cells), which the round check, counting only markers between two nets, left to sign-off,
-and sign-off failed them (tile record 19). Held nets at M2 markers or at
+channel. On the tile's rehearsal of tile record 19 the branches' vias at the anchor pins repeated
+the kept wires' vias there (nine cut shorts) and one branch reached its anchor pin by another way
+(one M3 corner spacing), all inside anchor cells; the round check then counted only markers between
+two nets and left them to sign-off, which failed them. Repeated statements are now left out, a
+new marker on one net that the stage routed counts, and a branch net with such a marker is routed
+whole from the next round on. So is a branch net that a marker names within 1 um of its anchor
+cell: the statements that its hold leaves out there are seen by no other net either, and on the
+tile's rehearsal two pairs of branch nets shorted each other on M2 in that way. Held nets at M2 markers or at
 dropped blockages are the only nets other than the changed ones that the stage routes again, and
 the wire check lists them. A round whose inputs are those of an earlier run is read back. No cell is placed, moved or
 removed, and the stage stops if any cell differs from the base.
