@@ -476,6 +476,8 @@ def take_up(found, routed, blockages, round_number, candidates, choice, whole, u
     routed whole: the base's wires that the branch's hold leaves out at the anchor are seen by no
     other net either (on the tile's rehearsal another branch net's route shorted them on M2)."""
     moving = set()
+    # A net changes its anchor once a round, however many of the round's markers name it
+    changed_anchor = set()
     for marker in found:
         nets = set(marker['nets']) - SUPPLIES
         box = marker_box(marker)
@@ -483,6 +485,9 @@ def take_up(found, routed, blockages, round_number, candidates, choice, whole, u
                     if (len(nets) == 1 and not marker['cells']) or near_anchor(candidates[name][choice[name]], box, units)}
         for name in sorted(branches):
             moving.add(name)
+            if name in changed_anchor:
+                continue
+            changed_anchor.add(name)
             if choice[name] + 1 < len(candidates[name]):
                 choice[name] += 1
                 print('  %s: %s at %s; %s takes the anchor %s' % (marker['type'], ', '.join(marker['nets']), marker['where'],
