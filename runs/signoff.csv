@@ -58,8 +58,8 @@ wsf_tile_steal_enable,excepted_endpoints,0
 wsf_tile_steal_enable,exceptions,2
 wsf_tile_steal_enable,hold_slack_ns,0.015649
 wsf_tile_steal_enable,period_ns,1.1198
-wsf_tile_steal_enable,power_mw,9.50633
-wsf_tile_steal_enable,setup_slack_ns,0.009459
+wsf_tile_steal_enable,power_mw,9.50628
+wsf_tile_steal_enable,setup_slack_ns,0.009471
 wsf_tile_steal_enable,synth_cells,25776
 wsf_tile_steal_enable,timed_endpoints,20952
 wsf_tile_steal_enable,wire_length_um,181384

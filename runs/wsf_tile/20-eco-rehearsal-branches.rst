@@ -115,11 +115,64 @@ cell added, removed, moved or resized, and the bench on the patched RTL passed a
 (the rehearsal's ``eco-bench`` step). The drc item ran the deck on 36 of the die's 81 windows, as
 every tile sign-off does.
 
-What this run does not show
+With the present stage: anchors (0d8ae00)
+-----------------------------------------
+
+The fabric's rehearsal (fabric record 24) then changed how a branch net reacts to a marker at its
+anchor: each branch net may take one of its three base pins nearest the middle of its new pins,
+the first anchor avoids a cell that meets another branch net's anchor cell, and a marker at the
+anchor sends the net to its next anchor, once a round, and only after the third to a whole route
+(2b7feef, 0d8ae00). The rehearsal ran again with the stage of 0d8ae00, ``make
+eco-rehearsal-tile ECO_BASE=FOLDER ECO_THREADS=6``, from 07:37 to 07:51 (route 12.5 minutes),
+and sign-off from 07:51 to 08:00.
+
+.. image:: 20-eco-rehearsal-anchors.png
+
+.. code-block:: text
+
+   [INFO ECO-4] u_config/_013_ is anchored on its pin number 2 by distance, since its nearer pins' cells anchor other branch nets
+   [INFO ECO-4] u_config/_014_ is anchored on its pin number 2 by distance, since its nearer pins' cells anchor other branch nets
+   [INFO ECO-4] u_config/_018_ is anchored on its pin number 3 by distance, since its nearer pins' cells anchor other branch nets
+   [INFO ECO-4] u_config/_061_ is anchored on its pin number 3 by distance, since its nearer pins' cells anchor other branch nets
+   [INFO ECO-4] round 1: 37 nets routed, 1 router markers
+   [INFO ECO-4] round 2: 38 nets routed, 0 router markers
+   [INFO ECO-4] round 2: 187 markers on 18 squares around the routed nets, 11 new ones on routed nets or between nets
+     Short: u_config/_002_, u_config/_008_ at (45.5890, 81.3420) - (46.0310, 81.3600) on Layer M2; u_config/_002_ takes the anchor u_config/_141_|B
+     Short: u_config/_002_, u_config/_008_ at (45.5890, 81.3420) - (46.0310, 81.3600) on Layer M2; u_config/_008_ takes the anchor u_config/_150_|A
+   [INFO ECO-4] round 3: 10 nets routed, 0 router markers
+   [INFO ECO-4] round 3: 97 markers on 13 squares around the routed nets, 4 new ones on routed nets or between nets
+   [INFO ECO-4] round 4: 3 nets routed, 0 router markers
+   [INFO ECO-4] round 4: 62 markers on 9 squares around the routed nets, 0 new ones on routed nets or between nets
+   [INFO ECO-4] 2 unchanged nets taken up and routed again: clknet_leaf_59_clk_regs, u_steal_engine/_1245_
+
+Four rounds, all thirteen nets kept as branches, and two held nets routed again (four above). The
+``u_config/_002_`` and ``_008_`` pair still shorted at first, since the M2 wire that ``_008_``'s
+hold left out runs from its anchor cell across ``_002_``'s; each moved to its next anchor. The
+wire check, the base-layer check, the planted copy's failures and the stage's timing (+9.5 ps,
++15.6 ps; ``spare_ao22_14/Y`` with 27.2 ps to spare) came out as above, and sign-off passed:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 50 s
+   PASS  lvs          7 of 7 items passed, 81 s
+   PASS  routing      6 of 6 items passed, 169 s
+   PASS  equiv        6 of 6 items passed, 169 s
+   PASS  gatesim      24 of 24 items passed, 474 s
+   PASS  drc          3 of 3 items passed, 493 s
+   SIGNOFF PASS wsf_tile_steal_enable: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup at SS +9.5 ps (9.47), hold at FF +15.6 ps, wire 181,384 um, power 9.506 mW;
+``runs/signoff.csv`` holds this run's figures. The stage of 2b7feef, which differs only in
+letting a net change its anchor more than once a round, gave the same ECO DEF byte for byte (run
+at 06:20, sign-off passed at 06:42). A run with the scratch session's global route given the
+levels' layer adjustment, tried for the fabric and not kept there, also signed off here (+9.5
+ps, +15.6 ps, 181,386 um).
+
+What these runs do not show
 ---------------------------
 
-- Branch nets anchored in neighbouring cells still short each other where a hold leaves out the
-  other's wires; the stage mends it by routing them whole, which here cost nothing, but in a
-  dense region it takes up wires that a branch would have kept.
+- The wires that a branch's hold leaves out in its anchor cell can reach well outside it (an M2
+  run of 1 um here), and another branch net can still be routed over them; the stage mends it by
+  moving an anchor, at the cost of a round.
 - Single-net markers on nets that the stage did not route are still left to sign-off; none came
   up here.
