@@ -1751,22 +1751,27 @@ that the pins' tracks stay open: 7,016 strips around the fabric's eight tiles. T
 macro gets none, since its obstruction opens 0.3 um towards its pins on purpose.
 
 A changed net that only gains pins, such as a base net that now also feeds a spare's input, keeps
-its wires. The router is given its new pins and the base pin nearest them (the anchor), while the
-net's own wires are held under another name, less the routing statements that reach into the
-anchor's cell, so that the router can reach the anchor pin; a marker between the two names is no
-marker. When the routes are written back, the branch is added to the net's own wires, less any of
-its statements that the net's wires already have: the router reaches the anchor pin the way the
-base did, and a via repeated on the same point is a cut short. On the
-fabric's rehearsal 17 of the 43 changed nets are such nets, nine of them anchored among the
-distributor's cells, and routing them whole took up wires in the densest part of the central
-channel. On the tile's rehearsal of tile record 19 the branches' vias at the anchor pins repeated
-the kept wires' vias there (nine cut shorts) and one branch reached its anchor pin by another way
-(one M3 corner spacing), all inside anchor cells; the round check then counted only markers between
-two nets and left them to sign-off, which failed them. Repeated statements are now left out, a
-new marker on one net that the stage routed counts, and a branch net with such a marker is routed
-whole from the next round on. So is a branch net that a marker names within 1 um of its anchor
-cell: the statements that its hold leaves out there are seen by no other net either, and on the
-tile's rehearsal two pairs of branch nets shorted each other on M2 in that way. Held nets at M2 markers or at
+its wires. The router is given its new pins and one base pin (the anchor), while the net's own
+wires are held under another name, less the routing statements that reach into the anchor's cell,
+so that the router can reach the anchor pin; a marker between the two names is no marker. When
+the routes are written back, the branch is added to the net's own wires, less any of its
+statements that the net's wires already have: the router reaches the anchor pin the way the base
+did, and a via repeated on the same point is a cut short. On the fabric's rehearsal 17 of the 43
+changed nets are such nets, nine of them anchored among the distributor's cells, and routing them
+whole took up wires in the densest part of the central channel.
+
+The statements that a hold leaves out in an anchor's cell are seen by no other net either: on
+the tile's rehearsal two pairs of branch nets shorted each other there on M2, and on the fabric's
+``u_distributor/_1760_`` and ``_1761_``, anchored on pins A and B of one cell, did the same. Each
+branch net therefore may take one of its three base pins nearest the middle of its new pins, the
+nearest whose cell does not meet another branch net's anchor cell, and a new marker on the net
+alone, or one that names it within 1 um of its anchor cell, sends it to its next anchor in the
+next round (once a round however many markers name it), and after the third to a whole route.
+On the tile's rehearsal of tile record 19 the branches' vias at the anchor pins had repeated the
+kept wires' vias there (nine cut shorts) and one branch had reached its anchor pin by another way
+(one M3 corner spacing), all inside anchor cells; the round check then counted only markers
+between two nets and left them to sign-off, which failed them (tile record 20 has the run that
+signs off). Held nets at M2 markers or at
 dropped blockages are the only nets other than the changed ones that the stage routes again, and
 the wire check lists them. A round whose inputs are those of an earlier run is read back. No cell is placed, moved or
 removed, and the stage stops if any cell differs from the base.

@@ -122,3 +122,4 @@ fabric-metal-eco-2,wsf_fabric,metal eco route (not converged),,,,,1 to 7 router 
 tile-metal-eco-3,wsf_tile,metal eco,9.5,0,15.6,,9 cut shorts and 1 corner spacing at anchor pins (sign-off routing and drc FAIL),7006,2f77291 (STEAL_ENABLE on release 1.1's tile with branch routes; 5 route rounds; SIGNOFF FAIL; tile record 19)
 tile-metal-eco-4,wsf_tile,metal eco,9.5,0,15.6,,0,7006,cf9f40f (STEAL_ENABLE on release 1.1's tile with branch routes, repeated statements left out and branch nets at markers routed whole; 5 route rounds; SIGNOFF PASS; tile record 20)
 tile-metal-eco-5,wsf_tile,metal eco,9.5,0,15.6,,0,7006,0d8ae00 (STEAL_ENABLE on release 1.1's tile with branch routes on up to three anchors each; 4 route rounds; SIGNOFF PASS; tile record 20)
+fabric-metal-eco-3,wsf_fabric,metal eco route (not converged),,,,,1 to 6 router markers or 10 to 41 check markers a round over 17 rounds in four runs,74839,cf9f40f to 0d8ae00 (IDLE_HOLD on release 1.1's fabric with margin blockages and branch anchors; stopped; no sign-off; fabric record 24)
