@@ -59,6 +59,25 @@ Runs
      - 8
      - 3 R; 3 R; 6 R; 0 R, 41 C; 5 R; stopped in round 6
 
+Report lines of run 1 (the stage's log) and of run 4's last round (the
+router's marker report, ``route/round5/route_drc.rpt``):
+
+.. code-block:: text
+
+   [INFO ECO-4] 7016 routing blockages over the free margin inside block macros' outlines
+   [INFO ECO-4] round 1: 43 nets routed, 0 router markers (and 0 between a branch and its own held wires)
+   [INFO ECO-4] round 1: 106 markers on 33 squares around the routed nets, 26 new ones on routed nets or between nets
+   [INFO ECO-4] round 2: 17 nets routed, 1 router markers (and 0 between a branch and its own held wires)
+   [INFO ECO-4] round 2: blockage on M3 at 81.777 96.643 81.792 96.677 for VSS, u_distributor/_1761_
+   [INFO ECO-4] round 5: 18 nets routed, 0 router markers (and 0 between a branch and its own held wires)
+   [INFO ECO-4] round 5: 103 markers on 31 squares around the routed nets, 10 new ones on routed nets or between nets
+   [INFO ECO-4] round 6: 6 nets routed, 5 router markers (and 0 between a branch and its own held wires)
+   [INFO ECO-4] round 7: 9 nets routed, 4 router markers (and 0 between a branch and its own held wires)
+
+   violation type: Metal Spacing  srcs: obstruction: ... net:dist_data\[36\]  bbox = (40.1040, 88.7360) - (40.1340, 88.8360) on Layer M5
+   violation type: Metal Spacing  srcs: obstruction: ... net:dist_data\[36\]  bbox = (67.8420, 100.8360) - (67.8720, 100.9360) on Layer M5
+   violation type: Short  srcs: net:u_distributor/_2245_ net:u_distributor/_2368_  bbox = (100.1430, 90.8280) - (100.2150, 90.8460) on Layer M2
+
 The margin blockages and the repeated statements did what they were for: no round had record
 23's markers between a changed net and a tile's obstruction, and no cut short on one net came
 back (run 4's last round met the margin blockages themselves, below). Run 1's first round ended
