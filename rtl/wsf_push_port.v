@@ -2,7 +2,8 @@
 // Core beats enter a port register and move to a two-entry skid when the deque
 // does not take them at once; core_push_ready is registered as room for one
 // more, so a core can push every cycle while the deque accepts. The merge keeps
-// the last free entry for the core and alternates when both sides wait.
+// the last free entry for the core unless a take frees an entry in the same
+// cycle, and alternates when both sides wait and the distributor has room.
 module wsf_push_port (
   input  wire        clk,
   input  wire        reset,
@@ -12,6 +13,7 @@ module wsf_push_port (
   output reg         core_push_ready,
   input  wire        deque_full,
   input  wire        deque_free_two,
+  input  wire        take_grant,
   input  wire        dist_valid,
   input  wire [63:0] dist_data,
   output wire        dist_accept,
@@ -34,9 +36,14 @@ module wsf_push_port (
   // Merge with the distributor
   reg prefer_core;
 
+  // The distributor has room with two entries free, or with one when a take
+  // frees an entry in this cycle. A core that has stopped popping requests no
+  // take and keeps its last entry; one that pops every cycle alternates with
+  // the distributor for it.
+  wire dist_room = deque_free_two | (~deque_full & take_grant);
   wire both_waiting = core_valid & dist_valid;
-  wire core_go = core_valid & ~deque_full & (~dist_valid | ~deque_free_two | prefer_core);
-  wire dist_go = dist_valid & deque_free_two & (~core_valid | ~prefer_core);
+  wire core_go = core_valid & ~deque_full & (~dist_valid | ~dist_room | prefer_core);
+  wire dist_go = dist_valid & dist_room & (~core_valid | ~prefer_core);
 
   assign push_valid = core_go | dist_go;
   assign push_data = core_go ? core_data : dist_data;
@@ -45,7 +52,7 @@ module wsf_push_port (
   always @(posedge clk) begin
     if (reset)
       prefer_core <= 1'b0;
-    else if (both_waiting & deque_free_two)
+    else if (both_waiting & dist_room)
       prefer_core <= ~prefer_core;
   end
 

@@ -203,6 +203,7 @@ module wsf_tile #(
         .core_push_ready  (core_push_ready[core]),
         .deque_full       (deque_full[core]),
         .deque_free_two   (deque_free_two[core]),
+        .take_grant       (take_grant),
         .dist_valid       (dist_head_valid[core]),
         .dist_data        (dist_head_data),
         .dist_accept      (dist_accept[core]),
