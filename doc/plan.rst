@@ -789,11 +789,11 @@ flops.
 
 The clock gate of each deque is an ``ICGx1`` behind ``wsf_clock_gate`` with its SE pin on
 ``scan_en``, so all entry flops are clocked during shift. ``scan_en`` is static in each mode. The
-sign-off SDC of mode ``func`` holds it at 0. That of mode ``shift`` holds it at 1 on the flops' SE
-pins only and leaves the clock gates' SE pins free, because with SE held at 1 on a gate the timer
-passes no clock edge through it, and the 2,048 deque entry flops of a tile would go untimed in
-shift. The flow's own SDC leaves ``scan_en`` free altogether, so the shift hold paths behind the
-gates get repaired during the flow.
+sign-off SDC of mode ``func`` holds it at 0. That of mode ``shift`` leaves it free with its port
+budget, so that its setup and hold to every SE pin, the flops' and the clock gates', are timed at
+the shift clock. Holding SE at 1 on a gate instead would pass no clock edge through it in the
+timer, and the 2,048 deque entry flops of a tile would go untimed in shift. The flow's own SDC
+also leaves ``scan_en`` free, so the shift hold paths behind the gates get repaired during the flow.
 
 
 Spare cells

@@ -12,11 +12,9 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # Scan enable
-# We hold SE high on the scan flops only. The clock gates in the tiles keep
-# SE free, because an ICG with SE held at 1 passes no edge in the timer and
-# the registers behind it would go untimed.
-set scan_flops [get_cells -filter "ref_name =~ SDF*"]
-set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+# scan_en drives every SE pin, in the top and in the tiles, and keeps its port
+# budget below, so that its setup and hold to each SE pin are timed. With SE
+# free the flops' D paths are timed at the shift period too.
 
 # Drive and load at every port
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

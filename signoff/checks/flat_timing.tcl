@@ -55,13 +55,6 @@ foreach tile $tiles { read_parasitics $tile_spef -path u_tile$tile }
 set ::clock_tree_built 1
 if {[catch { source $sdc } message]} { fail "$sdc: $message" }
 
-# In a hierarchical netlist the fabric's get_cells sees only its own scan flops. The tiles' flops get SE held
-# at 1 here as the tile's own shift constraints hold them, so that shift times the scan paths in both levels.
-if {$mode eq "shift"} {
-  set tile_scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
-  set_case_analysis 1 [get_pins -of_objects $tile_scan_flops -filter "direction == input && lib_pin_name == SE"]
-  puts "shift: SE held at 1 on [llength $tile_scan_flops] scan flops"
-}
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
@@ -144,6 +137,26 @@ foreach check {setup hold} side {max min} {
     puts [format "  %8.1f ps  %s -> %s" {*}$path]
   }
   if {$worst < 0} { lappend failed [format "%s slack %.1f ps (%d endpoints); see %s" $check $worst $violations $reports/$check.rpt] }
+}
+# scan_en to every SE pin of both levels, scan flops and clock gates, in shift
+if {$mode eq "shift"} {
+  set se_pins [get_pins -hierarchical -quiet -filter "direction == input && lib_pin_name == SE" *]
+  if {![llength $se_pins]} { fail "no SE pin found" }
+  foreach check {setup hold} side {max min} {
+    set reached {}
+    set worst ""
+    foreach path [find_timing_paths -from [get_ports scan_en] -to $se_pins -path_delay $side \
+                    -group_path_count [expr {[llength $se_pins] + 1}] -endpoint_path_count 1] {
+      set slack [get_property $path slack]
+      lappend reached [get_full_name [get_property $path endpoint]]
+      if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    set reached [llength [lsort -unique $reached]]
+    puts [format "%s %s scan_en to SE %s: %d of %d pins timed, worst %.1f ps" $mode $corner $check $reached [llength $se_pins] \
+      [expr {$worst eq "" ? 0 : $worst}]]
+    if {$reached != [llength $se_pins]} { lappend failed "scan_en reaches [expr {[llength $se_pins] - $reached}] SE pins untimed ($check)" }
+    if {$worst ne "" && $worst < 0} { lappend failed [format "scan_en to SE %s slack %.1f ps" $check $worst] }
+  }
 }
 if {[llength $failed]} { fail [join $failed "; "] }
 puts "PASS flat-timing $mode $corner"

@@ -63,8 +63,8 @@ for index, netlist in enumerate(arguments.netlists):
     sources.append(target)
 
 # scan_en rises SETTLE cycles before the first counted bit and falls SETTLE cycles after the last.
-# The tile's flow SDC times scan_en as a multicycle of 8 and the fabric's drops its setup check, so
-# this bench is where that settling time is assumed and exercised.
+# This zero-delay run shows only the chains' order and inversions; scan_en's settling time to the SE
+# pins is timed by sign-off's shift mode.
 rows = []
 for chain in range(count):
     bits = "".join(str(bit) for bit in reversed(patterns[chain]))
