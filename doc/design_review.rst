@@ -163,8 +163,9 @@ commit fc2977e.
        cycle, so the count stays at ``DEQUE_DEPTH`` - 1. With the distributor always first, the
        core's own pushes are never accepted while the stream lasts.
      - serious
-     - The last free entry of a deque is kept for core pushes, and core and distributor alternate
-       when both wait with two or more entries free.
+     - Core and distributor alternate when both wait. The distributor fills a deque's last free
+       entry only in a cycle in which the core's take is granted, so a core that has stopped
+       popping keeps that entry for its own push.
      - ``test=backpressure`` and the deque model
      - In the RTL. ``test=backpressure`` passes. Deque model: see the protocol model record.
 

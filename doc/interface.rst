@@ -373,10 +373,11 @@ and it takes a flow table write or a dropped beat (targets 9 to 14) at once.
 Distributor to tile
 -------------------
 
-The distributor keeps a credit count for each tile, 6 after reset. It sends a descriptor only
-while that count is above 0, subtracts one for each ``dist_valid`` cycle and adds one for each
-``dist_credit`` pulse. Seen at a tile, the number of ``dist_valid`` cycles less the number of
-``dist_credit`` pulses since reset never exceeds 6, which is the depth of the receive FIFO.
+The distributor keeps a credit count for each tile, 6 after reset. It sends a descriptor only while
+that count is above 0, subtracts one for each ``dist_valid`` cycle and adds one for each
+``dist_credit`` pulse. A pulse is added at the edge that ends its cycle, so the distributor can use
+that credit from the next cycle. Seen at a tile, the number of ``dist_valid`` cycles less the number
+of ``dist_credit`` pulses since reset never exceeds 6, which is the depth of the receive FIFO.
 
 A descriptor beat accepted at edge a is on ``dist_valid`` after edge a+2 at the earliest, when its
 tile has credit. The tile registers ``dist_valid``, ``dist_core`` and ``dist_data`` before the
@@ -519,8 +520,11 @@ descriptor leaves it unchanged. In fixed mode the victim is ``FIXED_VICTIM`` and
 register does not move, so rotate mode resumes from where it was left.
 
 A probe stays outstanding until a refusal arrives or its stolen descriptor has been accepted from
-the kept slot. A stolen descriptor goes to the kept slot of the core named in the answer, and that
-slot is always empty when it arrives. A configuration write never cancels a probe already sent.
+the kept slot. A refusal held in one of the tile's ring input registers in cycle n ends the probe
+and, in rotate mode, moves the victim register at the edge that ends cycle n, so the core's next
+probe can be loaded into ``ring_out`` at the edge that ends cycle n+1. A stolen descriptor goes to
+the kept slot of the core named in the answer, and that slot is always empty when it arrives. A
+configuration write never cancels a probe already sent.
 
 Victim
 ------
@@ -603,20 +607,21 @@ start of the cycle:
      - Free
      - Pushed
    * - core and distributor
-     - 2 or more
-     - the one that lost the last such conflict (the distributor, for the first after reset)
+     - 2 or more, or 1 with a take granted
+     - the one that lost this deque's last such conflict (the distributor, for the first after
+       reset)
    * - core and distributor
-     - 1
+     - 1 with no take granted
      - core
    * - core and distributor
      - 0
      - none
    * - distributor only
-     - 2 or more
+     - 2 or more, or 1 with a take granted
      - distributor
    * - distributor only
-     - 1 or 0
-     - none, because the last free entry is kept for the core
+     - 1 with no take granted, or 0
+     - none
    * - core only
      - 1 or more
      - core
@@ -624,9 +629,12 @@ start of the cycle:
      - 0
      - none
 
-Only conflicts with two or more entries free count for the alternation, and a conflict with one
-entry free leaves it as it was. The receive FIFO is in order, so a head entry waiting for one
-deque holds back the entries behind it for other deques.
+A granted take frees an entry in its own cycle, which is why the distributor can then fill the last
+one. Only conflicts of the first row count for the alternation, and a conflict with one entry free
+and no take granted leaves it as it was. A core that stops popping requests no take once its pop
+buffer holds two taken descriptors, so it keeps the last free entry for its own push. The receive
+FIFO is in order, so a head entry waiting for one deque holds back the entries behind it for other
+deques.
 
 Pop buffer
 ----------
@@ -642,9 +650,14 @@ One ring_out register
 ----------------------
 
 A tile's answers and its cores' probes share ``ring_out``. Answers leave in the order they were
-made, and one that cannot enter ``ring_out`` at once waits in a two-entry answer queue. When an
-answer and a probe both wait, they alternate, the answer first after reset. Probes of several
-cores rotate, core 0 first after reset. A probe that loses stays requested at its thief.
+made, and one that cannot enter ``ring_out`` at once waits in a two-entry answer queue. An answer
+waits from the cycle in which the steal engine makes it. When an answer and a probe both wait at
+an edge that loads ``ring_out``, they alternate, the answer first after reset, and a load with
+only one of them waiting leaves the turn as it was. Probes of several cores are chosen round
+robin, starting after the core whose probe was sent last, so core 0 goes first after reset. A
+thief requests its probe in every cycle in which the conditions in Thief hold, so a probe that
+loses is requested again only while they hold. A probe names the victim of the cycle in which it
+is loaded.
 
 One ring slot
 -------------
@@ -791,8 +804,13 @@ The monitor is a black box with ports ``clk``, ``enable``, ``alarm`` and ``code[
 views time them, and its simulation model drives ``alarm`` at 0 and ``code`` at 0x5A when enabled,
 0x00 when not. The tile registers both into ``monitor_alarm`` and ``monitor_code``, and the top
 registers them again, so the fabric ports follow the monitor's outputs two cycles later and a new
-``MONITOR_ENABLE`` value three cycles later. None of these registers is reset. They hold defined
-values from the last clearing edge of a reset on.
+``MONITOR_ENABLE`` value three cycles later. None of these registers is reset. A tile's reset sets
+``MONITOR_ENABLE`` at its first clearing edge t2 (see At the tile port), the monitor takes the new
+value at t3 and the tile's registers at t4, so the tile ports hold defined values from t4 on and
+the fabric ports from e8 on (f6 after the shortest fabric reset). Before that they show values
+from before the reset, unknown after power-up. For example, with ``MONITOR_ENABLE`` at 0 and a
+tile reset low at one edge only, so that t2 is also u1, the tile's ``monitor_code`` reads 0x00
+after u1 and u2 and 0x5A from u3 on.
 
 
 Reset
@@ -909,7 +927,7 @@ After reset
    * - ``fabric_idle``
      - low from e5 on, rising after f21 at the earliest
    * - monitor outputs
-     - not reset, defined from the last clearing edge on
+     - not reset, defined from t4 at the tile ports and e8 at the fabric ports
 
 Entry arrays and descriptor payloads are not reset, so ``core_pop_data`` is meaningful only while
 ``core_pop_valid`` is high.
@@ -927,5 +945,6 @@ the tile and the fabric, and rules 2 and 3 are covered by ``test=ring`` and ``te
 #. A configuration flit is never sent round the ring again, and two configuration flits never
    enter the ring in consecutive cycles (see The eject registers and One configuration
    register).
-#. The last free entry of each deque is kept for core pushes, and core and distributor alternate
-   when both wait with two or more entries free (see Core and distributor pushes).
+#. The distributor fills the last free entry of a deque only in a cycle in which the core's take
+   is granted, and core and distributor alternate when both wait and the distributor may push
+   (see Core and distributor pushes).

@@ -128,13 +128,13 @@ past the marking stop. A victim's answers in particular can use a marked slot wh
 for a tile before the marking stop. The bound is derived in the interface
 specification, section Slot marks: 31 cycles at stops 1 to 7 and 47 at stop 0.
 
-The ring runs east along the lower row from T0 to T3, up through stop 4 at the east end, west
-along the upper row from T4 to T7, and down through stop 0 at the west end. Stop 0 also takes the
-decoder's configuration flits, which follow the same rules as the flits of tile 7. One priority
-bit decides between the two when both want the neighbour eject register of stop 0 or both can
-take the slot, and it passes to the other side whenever its holder enters. Configuration flits
-are never sent round again, and the decoder loads a new flit only after the last one was taken,
-so two never enter in consecutive cycles.
+The ring runs east along the lower row from T0 to T3, up through stop 4 at the east end, west along
+the upper row from T4 to T7, and down through stop 0 at the west end. Stop 0 also takes the
+decoder's configuration flits, which follow the same rules as the flits of tile 7. One priority bit
+decides between the two when both want the neighbour eject register of stop 0 or both can take the
+slot, and it passes to the other side whenever the side holding it enters while the other offers a
+flit. Configuration flits are never sent round again, and the decoder loads a new flit only after
+the last one was taken, so two never enter in consecutive cycles.
 
 A broadcast is injected at stop 0 and reaches tile 0 last, when it comes back eight cycles later,
 while a unicast for tile 0 goes straight into stop 0's neighbour eject register. The decoder
@@ -233,9 +233,12 @@ Deque rate
 ----------
 
 Each deque takes one push and one pop a cycle while its tile serves one steal a cycle. A push
-from the core and one from the distributor share that one push slot. The last free entry of a
-deque is kept for the core, and the two alternate when both wait, so neither can hold the other
-off for long.
+from the core and one from the distributor share that one push slot, and the two alternate when
+both wait. The distributor can fill a deque's last free entry only in a cycle in which the core's
+take frees one. A core that pushes and pops every cycle therefore cannot hold the distributor
+off, which would stop ingress for the whole fabric, and a core that has stopped popping keeps the
+last entry for its own push. The interface specification gives the rule in full, section Core and
+distributor pushes.
 
 Steal latency
 -------------
