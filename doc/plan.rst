@@ -1452,8 +1452,9 @@ to any other tile in any cycle, so that marks are set at three stops at once. It
 bounds of Slot marks in the interface specification, that a marked slot always reaches its holder
 empty, and that every flit leaves the ring at its destination stop. The deque model steps one
 deque with its push merge cycle by cycle. It checks that every descriptor leaves exactly once,
-that the last free entry is kept for the core, and that core and distributor alternate when both
-wait. Their sizes, their results and what they leave out are given in the protocol model record.
+that a core that has stopped popping keeps the last free entry for its own push, and that neither
+the core nor the distributor is held off while the other pushes. Their sizes, their results and
+what they leave out are given in the protocol model record.
 
 
 Targets

@@ -40,7 +40,12 @@ MODEL_FAULTS := \
 	deque:8:atomic \
 	deque:9:pop-rate \
 	deque:10:push-loss \
-	deque:11:exactly-once
+	deque:11:exactly-once \
+	deque:12:dist-wait \
+	deque:13:case-3 \
+	deque:14:case-3 \
+	deque:15:cover-last-entry \
+	deque:16:dist-wait
 
 .PHONY: model model-faults
 .SECONDARY:
@@ -81,7 +86,7 @@ $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
 
 # A time-out, a crash or a missing summary line fails the target.
 $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.bin
-	timeout $(MODEL_TIMEOUT) ./$< > $@.part 2>&1 || { tail -40 $@.part; exit 1; }
+	timeout $(MODEL_TIMEOUT) $(abspath $<) > $@.part 2>&1 || { tail -40 $@.part; exit 1; }
 	grep -q 'No error found' $@.part
 	grep -A2 'State Space Explored' $@.part | tail -1
 	mv $@.part $@
@@ -91,12 +96,12 @@ model-faults: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.m)
 	mkdir -p $(MODEL_BUILD)/faults
 	@set -e; for item in $(MODEL_FAULTS); do \
 	  run=$${item%%:*}; rest=$${item#*:}; fault=$${rest%%:*}; property=$${rest#*:}; \
-	  variant=$(MODEL_BUILD)/faults/$$run-$$fault; \
+	  variant=$(abspath $(MODEL_BUILD))/faults/$$run-$$fault; \
 	  sed 's/^  FAULT: 0;$$/  FAULT: '$$fault';/' $(MODEL_BUILD)/$$run.m > $$variant.m; \
 	  grep -q "^  FAULT: $$fault;" $$variant.m; \
 	  $(RUMUR) --threads 1 --pack-state off --output $$variant.c $$variant.m; \
 	  $(MODEL_CC) $(MODEL_CFLAGS) -o $$variant.bin $$variant.c -lpthread; \
-	  if timeout $(MODEL_TIMEOUT) ./$$variant.bin > $$variant.log 2>&1; then \
+	  if timeout $(MODEL_TIMEOUT) $$variant.bin > $$variant.log 2>&1; then \
 	    echo "$$run fault $$fault: not caught"; exit 1; \
 	  fi; \
 	  if ! grep -qE "[\" ]$$property:" $$variant.log; then \

@@ -20,6 +20,7 @@ const
   DIST_SLOTS: 2;
   TAKE_SLOTS: 2;
   WAIT_LIMIT: 1;
+  DIST_LIMIT: 1;
 
 type
   Slot: 0..DEPTH-1;
@@ -65,6 +66,7 @@ var
   -- checks
   marked_live: boolean;
   core_wait: 0..WAIT_LIMIT+1;
+  dist_wait: 0..DIST_LIMIT+1;
 
 function next_slot(s: Slot): Slot;
 begin
@@ -127,6 +129,7 @@ begin
   kept_full := false;
   marked_live := false;
   core_wait := 0;
+  dist_wait := 0;
 end;
 
 -- core_push: 0 none, 1 Plain, 2 Marked
@@ -147,6 +150,7 @@ var
   free: Count;
   core_waiting: boolean;
   dist_waiting: boolean;
+  dist_room: boolean;
   core_push_grant: boolean;
   dist_push_grant: boolean;
   push_tag: Tag;
@@ -165,41 +169,9 @@ begin
   start_count := count;
   start_push_fill := push_fill;
 
-  -- push merge
-  free := DEPTH - count;
-  core_waiting := push_fill > 0;
-  dist_waiting := dist_fill > 0 & dist_queue[0].own;
-  core_push_grant := false;
-  dist_push_grant := false;
-  if core_waiting & dist_waiting then
-    if free >= 2 then
-      if core_first then
-        core_push_grant := true;
-        core_first := false;
-      else
-        dist_push_grant := true;
-        core_first := FAULT != 4;
-      end;
-    elsif free = 1 then
-      if FAULT = 6 then
-        dist_push_grant := true;
-      else
-        core_push_grant := true;
-      end;
-    end;
-  elsif dist_waiting then
-    dist_push_grant := free >= 2 | (FAULT = 7 & free >= 1);
-  elsif core_waiting then
-    core_push_grant := free >= 1;
-  end;
-
-  if core_push_grant then
-    push_tag := push_queue[0];
-  elsif dist_push_grant then
-    push_tag := dist_queue[0].tag;
-  end;
-
   -- take and steal
+  -- Grants come before the push merge, because a granted take lets the distributor
+  -- fill the last free entry.
   take_entries := take_fill;
   if shown_valid & !shown_stolen then
     take_entries := take_entries + 1;
@@ -221,6 +193,50 @@ begin
     take_grant := take_request;
     steal_grant := steal_request;
   end;
+
+  -- push merge
+  free := DEPTH - count;
+  core_waiting := push_fill > 0;
+  dist_waiting := dist_fill > 0 & dist_queue[0].own;
+  if FAULT = 12 then
+    dist_room := free >= 2;
+  elsif FAULT = 14 then
+    dist_room := free >= 2 | (free = 1 & (take_grant | steal_grant));
+  else
+    dist_room := free >= 2 | (free = 1 & take_grant);
+  end;
+  core_push_grant := false;
+  dist_push_grant := false;
+  if core_waiting & dist_waiting then
+    if dist_room & (FAULT != 16 | free >= 2) then
+      core_push_grant := core_first;
+      dist_push_grant := !core_first;
+      if FAULT != 13 | free >= 2 then
+        core_first := !core_first & FAULT != 4;
+      end;
+    elsif free = 1 then
+      if FAULT = 6 then
+        dist_push_grant := true;
+      else
+        core_push_grant := true;
+      end;
+    end;
+  elsif dist_waiting then
+    dist_push_grant := dist_room | (FAULT = 7 & free >= 1);
+  elsif core_waiting then
+    core_push_grant := free >= 1;
+  end;
+
+  if core_push_grant then
+    push_tag := push_queue[0];
+  elsif dist_push_grant then
+    push_tag := dist_queue[0].tag;
+  end;
+
+  assert (core_waiting & free = 1 & !take_request) -> core_push_grant
+    "case-3: last entry refused to a core with takes stopped";
+  assert FAULT != 15 | !(dist_push_grant & free = 1)
+    "cover-last-entry: distributor filled the last free entry";
 
   -- arbitration against the reference list
   assert (take_request & reference_count >= 1) -> take_grant "race: take refused with work";
@@ -290,6 +306,16 @@ begin
     core_wait := core_wait + 1;
   else
     core_wait := 0;
+  end;
+
+  -- distributor push wait
+  -- Cycles without a take leave the count as it is, so only a push by the distributor clears it.
+  if dist_waiting & !dist_push_grant then
+    if take_grant & free >= 1 then
+      dist_wait := dist_wait + 1;
+    end;
+  else
+    dist_wait := 0;
   end;
 
   -- push port
@@ -398,5 +424,8 @@ invariant "case-3: core push wait bounded"
   core_wait <= WAIT_LIMIT;
 
 invariant "case-3: last entry kept for the core"
-  count = DEPTH -> exists s: Slot do !entry[s].from_dist end;
+  count = DEPTH -> !entry[head].from_dist;
+
+invariant "dist-wait: distributor held off by takes"
+  dist_wait <= DIST_LIMIT;
 

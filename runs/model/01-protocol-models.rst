@@ -136,3 +136,94 @@ That was an error in the model, which was fixed, and the RTL was right.
 The slot model leaves out flit kinds and payloads, the tile 0 hold-back and reset, which the ring
 model covers or which only remove traffic. The ring model still never sets a mark, since at three
 stops no flit waits 2 cycles for a slot.
+
+After the push merge change
+---------------------------
+
+The deque model now follows the merge of the interface specification, section Core and
+distributor pushes. A take granted in a cycle lets the distributor fill the last free entry, and a
+conflict in that cycle moves the turn like one with two entries free. The model grants takes and
+steals before it merges the pushes, because the merge depends on the take grant.
+
+A new property, dist-wait, counts the cycles in which the distributor's head entry waits with an
+entry free and a take granted and is not pushed. The count is cleared only when that entry is
+pushed, so cycles without a take do not hide a loss. A conflict that the distributor loses passes
+the turn to it, so the count never exceeds 1. With the limit set to 0 the model fails after 1,167
+states, so the bound of 1 is exact. The case-3 invariant now requires that the newest entry of a
+full deque is the core's, and a new case-3 assertion requires that a core that requests no take,
+because its pop buffer holds two, pushes in any cycle in which it waits with one entry free.
+
+The old rule, planted as fault 12, fails dist-wait in seven cycles:
+
+.. code-block:: text
+
+   cycle 5  the core's push enters its port, the distributor pushes a second entry, count 2 of 3
+   cycle 6  one entry free, take granted, both wait: the core pushes, the distributor waits (1)
+   cycle 7  one entry free, take granted, the distributor alone: nothing is pushed (2)
+
+With the limit raised to 8 the old rule still fails. From cycle 6 the core pushes and pops in
+every cycle, the deque holds 2 entries and the distributor loses in each of them, so it waits for as
+long as the core keeps this up. Fault 16 keeps the new rule for the distributor alone and gives
+conflicts at one free entry to the core, and it fails the same way. Against a core that pushes
+and pops in every cycle only the conflict rule lets the distributor in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - time
+   * - ring, configuration setting
+     - 1,849,714
+     - 4,859,687
+     - 151 s
+   * - ring, steal setting
+     - 42,136
+     - 77,880
+     - 3 s
+   * - slots, free traffic
+     - 2,946,006
+     - 4,650,951
+     - 22 s
+   * - slots, decoder setting
+     - 10,216,943
+     - 15,093,533
+     - 67 s
+   * - deque, old merge
+     - 259,812
+     - 5,414,364
+     - 19 s
+   * - deque, new merge
+     - 285,372
+     - 5,804,220
+     - 21 s
+
+``make model-faults`` now plants 35 broken rules. The deque's 15 were caught on their properties
+in 1 min 16 s at one thread each, and the ring and slot faults were not run again, since their
+model sources did not change. The new faults are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - broken rule
+     - caught by
+   * - 12
+     - the old merge, with no push by the distributor at one free entry
+     - dist-wait
+   * - 13
+     - a conflict in a cycle with a take granted leaves the turn as it was
+     - case-3, core push wait
+   * - 14
+     - a granted steal lets the distributor fill the last entry like a take
+     - case-3, core with takes stopped
+   * - 15
+     - cover, the distributor fills the last free entry
+     - reached
+   * - 16
+     - a conflict at one free entry goes to the core even with a take granted
+     - dist-wait
+
+Fault 13 holds off whichever side has the turn. The shortest trace has the distributor win twice
+in a row against a waiting core, the first time at one free entry with a take and a steal granted.
