@@ -45,7 +45,8 @@
       "+test=saturation",
       "+test=workload",
       "+test=ring",
-      "+test=kept"
+      "+test=kept",
+      "+test=merge"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps"

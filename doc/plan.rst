@@ -1525,6 +1525,10 @@ runs that cover the design review findings are named in the Juliet-WSF design re
    * - ``test=kept``
      - kept slot held full with a high threshold, probe queue bound (an overflow shows as a
        probe that never gets an answer)
+   * - ``test=merge``
+     - a core that pushes and pops every cycle with one deque entry free while the classifier
+       sends a burst for its tile and the others, and a core with its pops held off that must
+       keep its last free entry against a waiting distributor descriptor
 
 .. list-table:: Figures the testbench prints
    :header-rows: 1
@@ -1575,6 +1579,9 @@ drive such traffic, and again from the start of every drain.
      - 200
    * - an ingress beat waiting for ``ingress_tready``
      - 64
+   * - the same, and a distributor descriptor until its core pops it, while that core pushes and
+       pops every cycle with one deque entry free (``test=merge``)
+     - 32
    * - a flit for the downstream tile in ``ring_out``, at stops 1 to 7
      - 0
    * - the same at stop 0, where tile 7 and the decoder share the neighbour eject register

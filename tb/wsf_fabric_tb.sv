@@ -2768,6 +2768,206 @@ module wsf_fabric_tb;
     drain(1000);
   endtask
 
+  // Push merge at a core that pushes and pops every cycle
+  // The distributor's descriptor for core 1 loses at most one conflict before the alternation
+  // turns to it, so it reaches the core about ten cycles after its beat, and no beat waits
+  // longer than that plus one credit loop of tile 0. We allow 32 cycles for the stages the
+  // interface does not fix, while a starved receive FIFO head shows as a wait without end.
+  localparam int MERGE_WAIT = 32;
+  localparam int MERGE_GAP = 3;
+  int busy_refused;
+  int busy_refused_max;
+  int busy_empty;
+  int busy_empty_max;
+
+  // One cycle, with the longest runs of refused pushes and of empty pops at core 1
+  task automatic busy_step();
+    step();
+    busy_refused = (core_push_valid[1] && core_push_ready[1] !== 1'b1) ? busy_refused + 1 : 0;
+    busy_empty = (core_pop_ready[1] && core_pop_valid[1] !== 1'b1) ? busy_empty + 1 : 0;
+    if (busy_refused > busy_refused_max)
+      busy_refused_max = busy_refused;
+    if (busy_empty > busy_empty_max)
+      busy_empty_max = busy_empty;
+  endtask
+
+  task automatic test_merge();
+    int depth;
+    int first_id;
+    int last_id;
+    int marker;
+    int start;
+    int accepted;
+    int longest;
+    int pushed;
+    int popped;
+    int held;
+    int held_tile0;
+    int refused;
+    int previous;
+    int stall;
+    int id;
+    int log_start;
+    int delivered;
+    start_reset(6);
+    quiet();
+    all_pops(-1, 100);
+    fill_cores(32'h2, depth);
+    drain(400);
+
+    // Core 1 loaded to one free entry. A distributor descriptor among its pushes wins the first
+    // conflict after reset, so the alternation favours the core when the burst arrives.
+    pops(1, 0, 0);
+    ingress_enqueue_descriptor(6'd1, 0, 10'h0);
+    pushes(1, depth, 100, 100);
+    wait_ingress(0);
+    wait_pushes(1, 60);
+    run(20);
+
+    // core 1 busy with one entry free, then a classifier burst
+    pops(1, -1, 100);
+    pushes(1, -1, 100, 100);
+    run(20);
+    ingress_bounded = 0;
+    ingress_percent = 100;
+    first_id = next_id;
+    ingress_enqueue_descriptor(6'd1, 0, 10'h0);
+    for (int i = 0; i < 8; i++)
+      ingress_enqueue_descriptor(6'((i % 3 == 0) ? 0 : i % 3 + 1), 0, 10'h0);
+    for (int i = 0; i < 40; i++)
+      ingress_enqueue_descriptor(6'(4 + i % 28), 0, 10'h0);
+    last_id = next_id;
+    accepted = ingress_accepted;
+    pushed = push_count[1];
+    popped = pop_count[1];
+    busy_refused = 0;
+    busy_refused_max = 0;
+    busy_empty = 0;
+    busy_empty_max = 0;
+    longest = 0;
+    log_start = pop_log_count;
+    start = cycle;
+    while ((ingress_head != ingress_tail || ingress_hold) && cycle - start < 400) begin
+      busy_step();
+      if (ingress_stall > longest)
+        longest = ingress_stall;
+      if (ingress_stall == MERGE_WAIT + 1)
+        error($sformatf("merge: beat %0d of 49 refused for %0d cycles while core 1 pushes and pops",
+                        ingress_accepted - accepted + 1, MERGE_WAIT + 1));
+    end
+    if (ingress_head != ingress_tail || ingress_hold)
+      error($sformatf("merge: %0d of 49 beats still refused %0d cycles into the burst", ingress_tail - ingress_head,
+                      cycle - start));
+    for (int i = 0; i < 200; i++)
+      busy_step();
+    delivered = -1;
+    for (int k = log_start; k < pop_log_count; k++)
+      if (pop_log_id[k % LOG_SIZE] == first_id)
+        delivered = pop_log_cycle[k % LOG_SIZE] - start;
+    if (delivered < 0 || delivered > MERGE_WAIT)
+      error($sformatf("merge: the distributor's descriptor for core 1 not delivered within %0d cycles of the burst",
+                      MERGE_WAIT));
+    held = 0;
+    held_tile0 = 0;
+    for (int i = first_id; i < last_id; i++) begin
+      if (sb_state[i] == HELD) begin
+        held = held + 1;
+        if (i < first_id + 9)
+          held_tile0 = held_tile0 + 1;
+      end
+    end
+    if (held != 0)
+      error($sformatf("merge: %0d accepted descriptors undelivered (%0d of tile 0) while core 1 pushes and pops",
+                      held, held_tile0));
+    pushed = push_count[1] - pushed;
+    popped = pop_count[1] - popped;
+    if (delivered >= 0)
+      $display("merge: descriptor for core 1 delivered in cycle %0d of the burst", delivered);
+    $display("merge: longest ingress wait %0d cycles", longest);
+    $display("merge: core 1 pushed %0d and popped %0d in %0d cycles", pushed, popped, cycle - start);
+    if (busy_refused_max > MERGE_GAP)
+      error($sformatf("merge: core 1 push refused %0d cycles in a row", busy_refused_max));
+    if (busy_empty_max > MERGE_GAP)
+      error($sformatf("merge: core 1 found nothing to pop %0d cycles in a row", busy_empty_max));
+    if (pushed < cycle - start - 2 * MERGE_GAP || popped < cycle - start - 2 * MERGE_GAP)
+      error("merge: core 1 fell behind one push and one pop a cycle");
+    drain(600);
+
+    // Pops held off with one entry free and a distributor descriptor for core 1 waiting. The
+    // core's three loading pushes run out before the distributor's, so its last one most likely
+    // wins a conflict and leaves the alternation at the distributor.
+    ingress_bounded = 0;
+    pops(1, 0, 0);
+    for (int i = 0; i < depth - 2; i++)
+      ingress_enqueue_descriptor(6'd1, 0, 10'h0);
+    run(2);
+    pushes(1, 3, 100, 100);
+    wait_ingress(0);
+    wait_pushes(1, 60);
+    run(20);
+    ingress_enqueue_descriptor(6'd1, 0, 10'h0);
+    marker = next_id;
+    ingress_enqueue_descriptor(6'd0, 0, 10'h0);
+    wait_ingress(40);
+    if (sb_state[marker] == POPPED)
+      error("merge: the distributor took core 1's last free entry with no take");
+
+    // the free entry and the push port's three
+    previous = push_count[1];
+    pushes(1, 4, 100, 100);
+    start = cycle;
+    while (push_count[1] - previous < 4 && cycle - start < 40)
+      step();
+    if (push_count[1] - previous < 4)
+      error($sformatf("merge: core 1 locked out of its last free entry, %0d of 4 pushes accepted with its pops held off",
+                      push_count[1] - previous));
+    pushes(1, 1, 100, 100);
+    run(30);
+    refused = push_left[1];
+    push_left[1] = 0;
+    push_pending[1] = 0;
+    if (refused == 0)
+      error("merge: core 1 took more than one free entry and a full push port");
+    if (sb_state[marker] == POPPED)
+      error("merge: the distributor pushed into core 1's full deque");
+    drain(600);
+
+    // Core 1 stops popping while two distributor descriptors for it arrive, the stop swept
+    // across their arrival. The entry that fills the deque comes with no take, so it must be
+    // the core's own, and it is the third popped.
+    for (int lag = 0; lag < 12; lag++) begin
+      ingress_bounded = 0;
+      pops(1, 0, 0);
+      pushes(1, depth + 1, 100, 100);
+      wait_pushes(1, 60);
+      run(20);
+      pops(1, -1, 100);
+      pushes(1, -1, 100, 100);
+      run(20);
+      ingress_enqueue_descriptor(6'd1, 0, 10'h0);
+      ingress_enqueue_descriptor(6'd1, 0, 10'h0);
+      ingress_enqueue_descriptor(6'd0, 0, 10'h0);
+      run(lag);
+      pops(1, 0, 0);
+      stall = 0;
+      start = cycle;
+      while (stall < 12 && cycle - start < 100) begin
+        step();
+        stall = core_push_ready[1] ? 0 : stall + 1;
+      end
+      if (stall < 12)
+        error($sformatf("merge: stop at lag %0d, core 1's push port never filled", lag));
+      push_left[1] = 0;
+      push_pending[1] = 0;
+      for (int i = 0; i < 3; i++)
+        pop_one(1, 20, id);
+      if (id >= 0 && sb_word[id][63] !== 1'b1)
+        error($sformatf("merge: stop at lag %0d, distributor descriptor %0d filled core 1's last free entry with no take",
+                        lag, id));
+      drain(400);
+    end
+  endtask
+
   task automatic report_totals();
     $display("test %0s: %0d cycles, %0d pushes, %0d pops, %0d ingress beats", test_name, cycle, pushes_total, pops_total, ingress_accepted);
   endtask
@@ -2854,6 +3054,8 @@ module wsf_fabric_tb;
       test_ring();
     else if (test_name == "kept")
       test_kept();
+    else if (test_name == "merge")
+      test_merge();
     else
       error($sformatf("unknown test %0s", test_name));
     report_totals();
