@@ -45,8 +45,7 @@
       "+test=saturation",
       "+test=workload",
       "+test=ring",
-      "+test=kept",
-      "+test=merge"
+      "+test=kept"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps"

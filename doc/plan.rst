@@ -1507,7 +1507,10 @@ runs that cover the design review findings are named in the Juliet-WSF design re
    * - ``test=config``
      - register map, reset values and flow table updates
    * - ``test=backpressure``
-     - core pop ready held off, push merge with the kept last entry and alternation
+     - core pop ready held off, push merge with the kept last entry and alternation, then, after
+       a reset, a core that pushes and pops every cycle with one deque entry free while the
+       classifier sends a burst for its tile and the others, and a core with its pops held off
+       that must keep its last free entry against a waiting distributor descriptor
    * - ``test=reset``
      - reset in mid-traffic, with a transfer driven in the cycle reset reaches the logic and in
        the first cycle after it ends
@@ -1529,10 +1532,6 @@ runs that cover the design review findings are named in the Juliet-WSF design re
    * - ``test=kept``
      - kept slot held full with a high threshold, probe queue bound (an overflow shows as a
        probe that never gets an answer)
-   * - ``test=merge``
-     - a core that pushes and pops every cycle with one deque entry free while the classifier
-       sends a burst for its tile and the others, and a core with its pops held off that must
-       keep its last free entry against a waiting distributor descriptor
 
 .. list-table:: Figures the testbench prints
    :header-rows: 1
@@ -1584,7 +1583,7 @@ drive such traffic, and again from the start of every drain.
    * - an ingress beat waiting for ``ingress_tready``
      - 64
    * - the same, and a distributor descriptor until its core pops it, while that core pushes and
-       pops every cycle with one deque entry free (``test=merge``)
+       pops every cycle with one deque entry free (``test=backpressure``)
      - 32
    * - a flit for the downstream tile in ``ring_out``, at stops 1 to 7
      - 0

@@ -8,7 +8,7 @@ BENCH_SOURCES := model/wsf_model_pkg.sv tb/wsf_fabric_tb.sv
 BENCH_CHECKS := tb/wsf_ring_checks.sv
 BENCH_PERIOD := 1.1198
 BENCH_SEED := 1
-BENCH_TESTS := deque affinity random config backpressure reset reset_min latency saturation workload ring kept merge
+BENCH_TESTS := deque affinity random config backpressure reset reset_min latency saturation workload ring kept
 BENCH_ICARUS_TESTS := reset reset_min config kept
 
 BENCH_BINARY := $(BENCH_BUILD)/verilator/Vwsf_fabric_tb

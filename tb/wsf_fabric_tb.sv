@@ -3038,8 +3038,10 @@ module wsf_fabric_tb;
       test_random();
     else if (test_name == "config")
       test_config();
-    else if (test_name == "backpressure")
+    else if (test_name == "backpressure") begin
       test_backpressure();
+      test_merge();
+    end
     else if (test_name == "reset")
       test_reset();
     else if (test_name == "reset_min")
