@@ -30,18 +30,18 @@ wsf_tile,bench_steal_rate_cold,1
 wsf_tile,bench_stolen_rate,1.317
 wsf_tile,bench_window_end_ns,13907
 wsf_tile,bench_window_start_ns,469
-wsf_tile,cell_area_um2,4287.83
+wsf_tile,cell_area_um2,4392.36
 wsf_tile,core_area_um2,6648.77
 wsf_tile,die_area_um2,7005.69
 wsf_tile,excepted_endpoints,0
-wsf_tile,exceptions,2
-wsf_tile,hold_slack_ns,0.015649
+wsf_tile,exceptions,1
+wsf_tile,hold_slack_ns,0.012599
 wsf_tile,period_ns,1.1198
-wsf_tile,power_mw,9.50363
-wsf_tile,setup_slack_ns,0.010435
-wsf_tile,synth_cells,25759
-wsf_tile,timed_endpoints,20950
-wsf_tile,wire_length_um,180630
+wsf_tile,power_mw,9.54402
+wsf_tile,setup_slack_ns,0.014498
+wsf_tile,synth_cells,26899
+wsf_tile,timed_endpoints,26015
+wsf_tile,wire_length_um,185582
 wsf_tile_steal_enable,bench_cycles,12527
 wsf_tile_steal_enable,bench_pop_rate,1
 wsf_tile_steal_enable,bench_push_rate,1

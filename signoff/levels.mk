@@ -22,7 +22,11 @@ LEVELS_LIBS_WC = $(call levels_libs,WC)
 LEVELS_LIBS_BC = $(call levels_libs,BC)
 
 # Flat timing, one sta session for each mode and corner: setup at SS, hold at FF, both reported at each
-LEVELS_FLAT_SESSIONS := func/SS/WC/ss func/FF/BC/ff shift/SS/WC/ss shift/FF/BC/ff
+LEVELS_FLAT_SESSIONS ?= func/SS/WC/ss func/FF/BC/ff shift/SS/WC/ss shift/FF/BC/ff
+
+# Constraints of each mode (LEVELS_SHIFT_SDC may name a planted case, such as tests/cases/shift_se_held.sdc)
+LEVELS_FUNC_SDC ?= flow/constraints/wsf_fabric.func.sdc
+LEVELS_SHIFT_SDC ?= flow/constraints/wsf_fabric.shift.sdc
 
 LEVELS_FLAT_INPUTS = $(LEVELS_BUILD)/flat/inputs
 
@@ -42,7 +46,7 @@ check-flat-timing:
 	    FLAT_MONITOR_LIB=views/wsf_monitor_$$view.lib \
 	    FLAT_TILE_NETLIST=$(LEVELS_FLAT_INPUTS)/wsf_tile.v FLAT_TILE_SPEF=$(LEVELS_FLAT_INPUTS)/wsf_tile.$$corner.spef \
 	    FLAT_FABRIC_NETLIST=$(LEVELS_FLAT_INPUTS)/wsf_fabric.v FLAT_FABRIC_SPEF=$(LEVELS_FLAT_INPUTS)/wsf_fabric.$$corner.spef \
-	    FLAT_SDC=flow/constraints/wsf_fabric.$$mode.sdc \
+	    FLAT_SDC=$$( [ $$mode = func ] && echo $(LEVELS_FUNC_SDC) || echo $(LEVELS_SHIFT_SDC) ) \
 	    sta -no_init -no_splash -threads $(LEVELS_THREADS) -exit signoff/checks/flat_timing.tcl > $$log 2>&1; \
 	  status=$$?; \
 	  grep -E '^(FAIL|PASS|func|shift|parasitics|  |Error)' $$log; \
