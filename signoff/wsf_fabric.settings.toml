@@ -61,6 +61,13 @@ modes = ["func"]
 reason = "the fabric reset is asynchronous at the port and enters a two-flop synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.sync1"]
+modes = ["shift"]
+reason = "shift mode leaves the SE pins on scan_en, which the crossing search takes as 0, so rst_n reaches the synchronizer's first stage through its D pin as in func; the reset is asynchronous at the port and the two-flop synchronizer takes it"
+
+[[crossing]]
 scheme = "static"
 from = ["u_tile*.ring_out[68]"]
 to = ["u_stop*.ring_body[64]"]
