@@ -8,19 +8,19 @@ wsf_fabric,bench_steal_rate_cold,1
 wsf_fabric,bench_stolen_rate,1.317
 wsf_fabric,bench_window_end_ns,13907
 wsf_fabric,bench_window_start_ns,469
-wsf_fabric,cell_area_um2,2990.17
+wsf_fabric,cell_area_um2,3014.78
 wsf_fabric,core_area_um2,74250.2
 wsf_fabric,die_area_um2,74839.5
 wsf_fabric,excepted_endpoints,4
-wsf_fabric,exceptions,6
-wsf_fabric,hold_slack_ns,0.012471
+wsf_fabric,exceptions,5
+wsf_fabric,hold_slack_ns,0.009765
 wsf_fabric,max_delays_ns,0.56
 wsf_fabric,period_ns,1.1198
-wsf_fabric,power_mw,87.1275
-wsf_fabric,setup_slack_ns,0.004334
+wsf_fabric,power_mw,87.4831
+wsf_fabric,setup_slack_ns,0.003983
 wsf_fabric,synth_cells,10824
-wsf_fabric,timed_endpoints,23030
-wsf_fabric,wire_length_um,267863
+wsf_fabric,timed_endpoints,25776
+wsf_fabric,wire_length_um,268509
 wsf_tile,bench_cycles,12527
 wsf_tile,bench_pop_rate,1
 wsf_tile,bench_push_rate,1
