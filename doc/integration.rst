@@ -86,10 +86,11 @@ registers, and the port budgets are counted from that arrival. The chip's clock 
 therefore clock the cores' port registers and the classifier's stream registers at the insertion
 delay below.
 
-The figures below come from the release run of commit ef632ad, on the sign-off's extraction: the
-tiles' clock pins from the project's clock-spread check, the block's own port registers from the
-sign-off's port-skew check, and the tiles' port registers add the tile's own tree from its view
-(202.6 ps at SS, 121.3 ps at FF) to the pin arrival.
+The figures below come from the release 1.2 run (``runs/release-1.2.rst``), on the sign-off's
+extraction: the tiles' clock pins from the project's clock-spread check, the block's own port
+registers from the sign-off's port-skew check, and the tiles' port registers add the mean
+register latency of the tile's own routed database (226.0 ps at SS, 129.6 ps at FF) to the pin
+arrival.
 
 .. list-table:: Insertion delay from ``clk`` (extracted)
    :header-rows: 1
@@ -99,14 +100,14 @@ sign-off's port-skew check, and the tiles' port registers add the tile's own tre
      - SS
      - FF
    * - the tiles' clock pins
-     - 345.2 to 350.8 ps
-     - 205.1 to 207.2 ps
+     - 355.5 to 359.8 ps
+     - 210.7 to 219.5 ps
    * - the tiles' port registers
-     - about 548 to 553 ps
-     - about 326 to 329 ps
+     - about 582 to 586 ps
+     - about 340 to 349 ps
    * - the block's own port registers, mean
-     - 559.6 ps
-     - 327.8 ps
+     - 596.1 ps
+     - 346.9 ps
 
 The block runs at 893 MHz (1.1198 ns) in mode ``func`` and at up to 100 MHz in mode ``shift``,
 both on ``clk``.
@@ -161,11 +162,11 @@ Scan
 ====
 
 The block has 34 scan chains, all on the west edge. Chain 4t+c is chain c of tile t, and chains
-32 and 33 hold the fabric's own flops. A tile chain holds 1,262 or 1,263 flops and the
-fabric's own chains 1,348 and 1,349 in release 1.0. In release 1.1, with the spare cells, a tile
-chain holds 1,266 or 1,267 flops and each of the fabric's own chains 1,373, every spare flop on a
-chain (``runs/release-1.1.rst``). Shift runs on ``clk`` at up to 100 MHz with ``scan_en`` held at
-1, which also opens the clock gate of every deque. Capture runs with ``scan_en`` at 0 and
+32 and 33 hold the fabric's own flops. A tile chain holds 1,266 or 1,267 flops and each of
+the fabric's own chains 1,373, every spare flop on a chain (``runs/release-1.2.rst``). Shift runs
+on ``clk`` at up to 100 MHz with ``scan_en`` held at 1, which also opens the clock gate of every
+deque. ``scan_en`` is timed to every SE pin in mode ``shift`` with a budget of 2 ns at the shift
+clock, so it may arrive up to 2 ns after the clock edge that launches it. Capture runs with ``scan_en`` at 0 and
 is covered by the ``func`` timing. The chains are stitched in placement order, so their order is
 known only from the final netlist. ASAP7's scan flop has only an inverting output, so each chain
 inverts between flops, and the scan patterns must allow for it.
@@ -174,7 +175,7 @@ inverts between flops, and the scan patterns must allow for it.
 Spare cells
 ===========
 
-Release 1.1 holds spare cells at both levels for metal-only changes: clusters of LVT gates, two
+Release 1.2 holds spare cells at both levels for metal-only changes: clusters of LVT gates, two
 buffer sizes and a scan flop, named ``spare_KIND_N``, 16 on a grid in each tile and 49 along the
 fabric's channels and at its distributor (the specification's section Spare cells gives the
 kinds, names and places). Every gate input is tied to its cluster's ``TIELOx1`` and every gate output is

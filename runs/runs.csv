@@ -123,3 +123,6 @@ tile-metal-eco-3,wsf_tile,metal eco,9.5,0,15.6,,9 cut shorts and 1 corner spacin
 tile-metal-eco-4,wsf_tile,metal eco,9.5,0,15.6,,0,7006,cf9f40f (STEAL_ENABLE on release 1.1's tile with branch routes, repeated statements left out and branch nets at markers routed whole; 5 route rounds; SIGNOFF PASS; tile record 20)
 tile-metal-eco-5,wsf_tile,metal eco,9.5,0,15.6,,0,7006,0d8ae00 (STEAL_ENABLE on release 1.1's tile with branch routes on up to three anchors each; 4 route rounds; SIGNOFF PASS; tile record 20)
 fabric-metal-eco-3,wsf_fabric,metal eco route (not converged),,,,,1 to 6 router markers or 10 to 41 check markers a round over 17 rounds in four runs,74839,cf9f40f to 0d8ae00 (IDLE_HOLD on release 1.1's fabric with margin blockages and branch anchors; stopped; no sign-off; fabric record 24)
+tile-groute-7,wsf_tile,groute,12.5,0,17.9,,,7006,8002535 (release 1.2 clean-checkout make signoff; push merge change; 8 threads; log as the development run's, paths aside)
+tile-final-15,wsf_tile,final,14.5,0,12.6,0,0,7006,5ce2391 (release 1.2 clean-checkout make signoff; SIGNOFF PASS; shift times scan_en to every SE pin; DEF and netlist as the development run's)
+fabric-final-13,wsf_fabric,final,4.0,0,9.8,0,0,74839,5ce2391 (release 1.2 clean-checkout make signoff; SIGNOFF PASS; the development run's sign-off had failed only on the reset crossing in shift; DEF and netlist as the development run's)
