@@ -220,12 +220,37 @@ The clock spread at FF is 8.8 ps, 1.2 ps inside its limit: ``u_tile0`` and ``u_t
 Hand-off
 --------
 
-«HANDOFF»
+``make handoff -j3`` ran in the clean clone at 5ce2391 from 23:29 to 00:19, exit 0, and wrote 54
+files. Its manifest reads:
+
+.. code-block:: text
+
+   # Juliet-WSF hand-off, built from commit 5ce239117fb4c7df36cd07d984d67f1fbc28026f
+   # the tree was clean
+   # sign-off of wsf_tile: PASS, its 31 inputs unchanged
+   # sign-off of wsf_fabric: PASS, its 35 inputs unchanged
+
+Every view check passed within its tolerance. The late view read alone failed as it must: hold
+at outputs +26.42 ps at the tile (``core_pop_valid[3]``) and +39.56 ps at the fabric
+(``scan_out[17]``).
 
 Release runs
 ------------
 
-«RELEASE»
+``signoff run signoff/NAME.toml --release`` ran at both levels in the clean clone at 5ce2391,
+beside the hand-off, each with its own ``--out`` folder (``build/release/NAME``), the tile at
+``-j 3`` and the fabric at ``-j 4``, from 23:29:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS wsf_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS wsf_fabric: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The tile's run took 18 minutes and the fabric's 32. ``signoff/pending`` lists no row under
+``wsf_tile`` or ``wsf_fabric``.
 
 What failed or was not checked
 ------------------------------
