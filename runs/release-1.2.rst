@@ -14,6 +14,11 @@ clone. The lock check compared the locked files and passed at both levels.
 The fabric's final database: tiles in grey, spare clusters in magenta (drawn larger than they
 are), clock wires in red.
 
+.. image:: release-1.2-tile.png
+   :width: 60%
+
+The tile's final database of the same run (its DEF is the development run's, byte for byte).
+
 What changed
 ------------
 
@@ -167,8 +172,30 @@ cells. The worst paths moved: the tile's setup is on ``lane[3].u_deque/tail_atom
 ``u_distributor/skid_data_0[34]``, and the fabric's hold on ``core_pop_ready[1]`` into
 ``u_tile0``.
 
+Lines of the two sign-off runs:
+
+.. code-block:: text
+
+   setup/func/SS | 0.014498 ns (at least 0), lane[3].u_deque/tail_atomic$_SDFF_PP0_/QN to u_ring_port/out_payload[29]$_SDFFCE_PN0P_/D
+   setup/shift/SS | 8.1422 ns (at least 0), scan_en to lane[0].u_deque/slot[4].value[25]$_DFFE_PP_/SE
+   hold/func/FF | 0.012599 ns (at least 0), lane[3].u_pop_port/kept_data[31]$_DFFE_PP_/QN to lane[2].u_deque/slot[6].value[30]$_DFFE_PP_/SI
+   SIGNOFF PASS wsf_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   setup/func/SS | 0.003983 ns (at least 0), u_distributor/skid_count[0]$_SDFF_PP0_/QN to u_distributor/skid_data_0[34]$_DFFE_PP_/D
+   hold/func/FF | 0.009765 ns (at least 0), core_pop_ready[1] to u_tile0/core_pop_ready[1]
+   port_skew/func/SS/clk | 0.016156 ns (at most 0.05599), u_distributor/port_data[50]$_DFF_P_/CLK at 0.6122, mean 0.5961
+   SIGNOFF PASS wsf_fabric: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
 The project's checks
 --------------------
+
+.. code-block:: text
+
+   shift SS scan_en to SE setup: 43298 of 43298 pins timed, worst 4856.5 ps
+   shift FF scan_en to SE hold: 43298 of 43298 pins timed, worst 47.8 ps
+   PASS flat-timing shift FF
+   SS spread 4.3 ps (limit 10 ps)
+   FF spread 8.8 ps (limit 10 ps)
+   PASS ir-levels: every placement and rail within 3% (21.0 mV) at 1.25 times the power
 
 .. list-table:: the project's checks
    :header-rows: 1
