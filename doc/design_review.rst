@@ -114,7 +114,7 @@ commit fc2977e.
        disables the scan-in paths. Hold on the short chain hops is repaired in neither view and
        fails only at sign-off at FF.
      - moderate
-     - The flow's SDC leaves ``scan_en`` free, and only the sign-off SDCs hold it.
+     - The flow's SDC and the shift sign-off SDCs leave ``scan_en`` free.
      - shift-mode sign-off at FF, and the scan shift simulation through every chain
      - The tile's shift mode passes sign-off at SS, TT and FF. The scan shift simulation is in the
        README.
@@ -143,11 +143,12 @@ commit fc2977e.
        clock gates' SE pins, so the timer passes no clock through them. The deque entry flops
        go untimed in shift, and a hold violation on their chain hops passes sign-off unseen.
      - moderate
-     - The shift sign-off SDC holds ``scan_en`` at 1 on the flops' SE pins only and leaves the
-       clock gates' SE pins free.
-     - the shift sign-off SDC, timed at FF in mode ``shift``
-     - In the shift sign-off SDCs of the tile and the fabric. Timing in mode ``shift`` at FF not yet
-       run.
+     - The shift sign-off SDCs leave every SE pin on ``scan_en`` with its port budget.
+     - mode ``shift`` at SS and FF at both levels, and the flat timing check of ``scan_en`` to every
+       SE pin
+     - In the shift sign-off SDCs of the tile and the fabric. In the release 1.2 run mode
+       ``shift`` passes sign-off at SS and FF at both levels, and the flat timing check times
+       ``scan_en`` to every SE pin.
    * - C2
      - If the 16-cycle eject exception could bump a configuration flit, a broadcast would skip the
        tile whose stop gave its eject register away, and a unicast would arrive a loop late,

@@ -939,9 +939,9 @@ Rules from the later review
 These three rules come from a later review of the design. Rule 1 is in the shift sign-off SDCs of
 the tile and the fabric, and rules 2 and 3 are covered by ``test=ring`` and ``test=backpressure``.
 
-#. The sign-off SDC of mode ``shift`` holds ``scan_en`` at 1 on the flops' SE pins only and leaves
-   the SE pins of the clock gates free, so the deque entry flops are clocked and their shift hold
-   is timed. The flow's own SDC leaves ``scan_en`` free.
+#. The sign-off SDC of mode ``shift`` leaves ``scan_en`` free with its port budget, so the clock
+   gates pass the clock to the deque entry flops and ``scan_en`` is timed to every SE pin (design
+   specification, section Scan).
 #. A configuration flit is never sent round the ring again, and two configuration flits never
    enter the ring in consecutive cycles (see The eject registers and One configuration
    register).
