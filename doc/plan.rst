@@ -1492,6 +1492,15 @@ The testbench is self-checking, with a scoreboard that checks every descriptor i
 exactly once and in the order the interface specification allows. Its runs are listed below. The
 runs that cover the design review findings are named in the Juliet-WSF design review.
 
+In every run the testbench also holds ``fabric_idle`` to the scoreboard in each cycle, both ways
+(interface specification, section Idle and monitor). Outside reset it must be low when the
+scoreboard held a descriptor five to eleven cycles before. It must be high once the scoreboard has
+held none for 19 cycles and ``rst_n`` has been high for 22: the pop's edge ends the last holding,
+``tile_idle`` rises at the next edge, the quiet flag at the one after, and ``fabric_idle`` after
+the 17th quiet edge, and after a reset it rises after f21. With one cycle fewer in either bound the
+check fails on the RTL. Probes, refusals and configuration flits are not descriptors, so no ring
+traffic of theirs may hold the flag low.
+
 .. list-table:: Testbench runs
    :header-rows: 1
    :widths: 22 78
@@ -1505,7 +1514,8 @@ runs that cover the design review findings are named in the Juliet-WSF design re
    * - ``test=random``
      - random pushes, pops, ingress and steals against the reference model
    * - ``test=config``
-     - register map, reset values and flow table updates
+     - register map, reset values and flow table updates, and a write to every tile and a
+       broadcast in an empty fabric, during which ``fabric_idle`` must stay high
    * - ``test=backpressure``
      - core pop ready held off, push merge with the kept last entry and alternation, then, after
        a reset, a core that pushes and pops every cycle with one deque entry free while the

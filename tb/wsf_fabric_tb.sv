@@ -133,7 +133,8 @@ module wsf_fabric_tb;
   bit [31:0] last_pop_valid;
   bit [31:0] last_pop_ready;
   logic [2047:0] last_pop_data;
-  bit [15:0] held_history;
+  bit [31:0] held_history;
+  int reset_high_run;
 
   // Clock
   initial begin
@@ -189,6 +190,15 @@ module wsf_fabric_tb;
     return core / 4;
   endfunction
 
+  // Passes in a row, up to 32, in which the scoreboard held no descriptor
+  function automatic int idle_passes(input bit [31:0] history);
+    int n;
+    n = 0;
+    while (n < 32 && history[n] == 1'b0)
+      n = n + 1;
+    return n;
+  endfunction
+
   // One cycle of drivers and monitors, run at the falling edge
   // Outputs sampled here were set by the rising edge just passed, and the inputs set here
   // are taken at the next rising edge, so a transfer is decided in this task.
@@ -214,6 +224,7 @@ module wsf_fabric_tb;
 
     // reset pipeline: bit k is rst_n as sampled k edges ago
     reset_history = {reset_history[6:0], rst_n};
+    reset_high_run = rst_n ? reset_high_run + 1 : 0;
     handshake_reset = !reset_history[4] || !reset_history[5];
     if (handshake_reset && reset_seen) begin
       if (core_push_ready !== 32'h0)
@@ -247,9 +258,17 @@ module wsf_fabric_tb;
     end
 
     // idle flag against what the scoreboard holds
-    held_history = {held_history[14:0], sb_held != 0};
+    held_history = {held_history[30:0], sb_held != 0};
     if (fabric_idle === 1'b1 && (held_history[11:5] != 0) && !handshake_reset && reset_history == 8'hFF)
       error($sformatf("fabric_idle high while %0d descriptors are held", sb_held));
+    // and high once nothing has been held for long enough (interface specification, section
+    // Idle and monitor). The edge after the last pass that saw a descriptor held ends its
+    // holding, tile_idle rises at the next edge and fabric_idle after the 17th quiet edge, so
+    // it is high from the 19th pass that sees none. After reset it rises after f21, which is
+    // the 22nd pass with rst_n high. Probes, refusals and configuration flits do not count, so
+    // no ring traffic of theirs may hold it low.
+    if (fabric_idle !== 1'b1 && held_history[18:0] == 0 && reset_high_run >= 22)
+      error($sformatf("fabric_idle low with no descriptor held for %0d cycles", idle_passes(held_history)));
 
     if (next_id >= MAX_ID - 64) begin
       error("testbench descriptor ids exhausted");
@@ -1294,6 +1313,41 @@ module wsf_fabric_tb;
   endtask
 
   // Configuration registers and the flow table
+  // Configuration flits are not descriptors (interface specification, section Idle and
+  // monitor): in an empty fabric, a write to every tile and a broadcast, each of a value the
+  // register already holds, cross the ring while fabric_idle stays high, until 40 cycles after
+  // the last beat is accepted
+  task automatic idle_writes();
+    int start;
+    int settled;
+    start = cycle;
+    while (fabric_idle !== 1'b1 && cycle - start < 60)
+      step();
+    if (fabric_idle !== 1'b1) begin
+      error("config: fabric_idle not raised in an empty fabric before the writes");
+      return;
+    end
+    for (int t = 0; t < 8; t++)
+      configure(t, MONITOR_ENABLE, 1);
+    configure(BROADCAST, MONITOR_ENABLE, 1);
+    start = cycle;
+    settled = 0;
+    while (settled < 40) begin
+      step();
+      if (fabric_idle !== 1'b1) begin
+        error($sformatf("config: fabric_idle fell %0d cycles into configuration writes to an empty fabric", cycle - start));
+        return;
+      end
+      if (ingress_head == ingress_tail && !ingress_hold)
+        settled = settled + 1;
+      if (cycle - start > 2000) begin
+        error("config: ingress beats not accepted within 2000 cycles");
+        return;
+      end
+    end
+    expect_monitor(8'hFF, "writes in an empty fabric");
+  endtask
+
   task automatic test_config();
     int id;
     int core;
@@ -1332,6 +1386,7 @@ module wsf_fabric_tb;
     configure(BROADCAST, MONITOR_ENABLE, 1);
     wait_ingress(0);
     await_monitor(8'hFF, 200, "broadcast enable");
+    idle_writes();
     $display("config: longest wait for a monitor enable write %0d cycles after its beat was accepted", config_latency_max);
 
     // flow table: every entry rewritten, then one descriptor for each hash
@@ -3011,6 +3066,7 @@ module wsf_fabric_tb;
     window_cores = 0;
     next_id = 1;
     held_history = 0;
+    reset_high_run = 0;
     last_pop_valid = 0;
     last_pop_ready = 0;
     sb_clear();
