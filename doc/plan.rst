@@ -1663,8 +1663,8 @@ its last one entered, before the other three cores' probes can have used up 3 x 
 stolen descriptor after the first therefore reaches tile 5 at most (n + 1) x 32 cycles after the
 first, so at least 8 arrive in the 300 cycles that follow it (9 x 32 = 288). The run asks for 8.
 
-Every run passes on the RTL at commit 388d91d, where ``steal_latency`` is 14 and ``steal_rate``
-and ``steal_rate_cold`` are both 1.000. The other figures are in the run record.
+Every run passes at commit 72921b8 (the RTL of release 1.2), where ``steal_latency`` is 14 and
+``steal_rate`` and ``steal_rate_cold`` are both 1.000. The other figures are in the run record.
 
 
 Metal-only ECOs
